@@ -1,0 +1,505 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst: hop-timing and Doppler estimator specification
+.. ----------------------------------------------------------------------------
+
+=================================================
+Bensheim-TDE hop-timing and Doppler estimator
+=================================================
+
+1. Design
+=========
+
+The estimator takes the dehopped baseband of one uplink beam, evaluates each
+hop against 2,048 timing and Doppler hypotheses (16 Doppler bins by 128 chip
+delays), accumulates the hypothesis powers over a dwell of 2 to 256 hops, and
+at the end of each dwell sends a 64-bit correction word (timing, frequency and
+frequency rate) to the dehop NCO. It is built in IHP SG13G2 for one clock of
+115 MHz (8.70 ns).
+
+The block is one top level, ``hop_estimator``, that holds four copies of one
+hardened partition, ``correlator``. The instances ``correlator_0`` to
+``correlator_3`` stand west to east and cover Doppler bins 0-3, 4-7, 8-11 and
+12-15. Each partition has two accumulator SRAMs, and the top has two sample
+buffer SRAMs, so the block holds ten SRAMs.
+
+The ports, registers and word formats are given in the interface
+specification (doc/interface.rst). This document gives the processing, the
+schedule, the memories, clocking, reset and scan, the floorplan, the power grid,
+the timing budgets and the sizes.
+
+The processing chain is shown below.
+
+.. code-block:: text
+
+   in_data -> input link -> sample buffer (2 x 512x16, ping-pong)
+           -> pass sequencer -> broadcast bus -> correlator_0..3
+              (4 derotators, 4 x LANES delay lanes, 4 power units,
+               accumulator pipeline, 2 x 512x32 ping-pong by dwell)
+           -> readout bus -> peak search -> discriminators
+           -> delay loop, frequency tracker -> output link -> out_data
+
+2. Processing
+=============
+
+2.1 Hop framing
+---------------
+
+A hop is 256 sample words. The input link discards sample words until one
+carries the hop-start flag. That word is sample 0 of a hop, and the following
+sample words are samples 1 to 255. A hop is good when its sample 255 carries
+the hop-end flag and no earlier sample of it does.
+
+A hop is dropped whole, and the hop error is recorded, in three cases:
+
+* a sample before sample 255 carries the hop-end flag (short hop); the link then
+  discards words until the next hop start,
+* sample 255 lacks the hop-end flag (long hop); the link then discards words
+  until the next hop start,
+* a sample after sample 0 carries the hop-start flag; that word then begins a
+  new hop as its sample 0.
+
+Framing therefore recovers by itself after a reset or a lost word. Configuration
+words may be interleaved with the samples of a hop and do not affect framing.
+
+2.2 Dwells and configuration sets
+---------------------------------
+
+A dwell is a run of good hops whose number is the dwell length of that dwell.
+The first good hop after reset starts dwell 0, and the first good hop after the
+last hop of a dwell starts the next one. Dropped hops do not count.
+
+Every value that a dwell uses is held in a configuration set that is fixed for
+that dwell, at both levels, from its first pass to its correction word. The set
+holds the 16 bin centres, the dwell length, the power shift, the detection
+threshold and the four loop gains.
+
+Configuration writes go to shadow registers. A write to the COMMIT register
+marks the shadow values as complete, and any later accepted write withdraws that
+mark until the next commit. The set of a dwell is chosen when the sample-255
+word of the dwell's first hop is accepted:
+
+* if a commit is pending, the set is copied from the shadow registers and the
+  commit is cleared,
+* otherwise the set is that of the previous dwell (the reset values for dwell 0).
+
+The whole set therefore changes at one dwell, whatever the timing of the writes.
+A write that arrives after the first hop of a dwell has completed is held for a
+later dwell.
+
+The partitions receive the new bin centres and power shift over the broadcast
+bus before the dwell's first pass, and that pass carries the apply flag, so all
+four partitions switch in the same cycle. The top keeps two configuration sets,
+indexed by accumulator bank, so that the search and tracking of one dwell use
+its own set while the next dwell is already replaying.
+
+2.3 Replay passes
+-----------------
+
+Sample 64 + n of a hop carries reference chip n (n = 0 to 127). Delay d (from
+-64 to +63) correlates sample 64 + d + n with chip n.
+
+Replay runs in passes. Pass p of a hop (p = 0 to 127/LANES) serves delays
+d0 = -64 + p x LANES to d0 + LANES - 1 in all 16 bins. It broadcasts the window
+of W = 128 + LANES - 1 samples that these delays need. Window position t
+(t = 0 to W - 1) carries hop sample 64 + d0 + t and reference chip t, where the
+chip is 0 from t = 128 on. Every partition clears its chip delay line at a pass
+start.
+
+2.4 Derotation
+--------------
+
+Each partition holds one derotator for each of its four bins. The phase of a
+bin at window position t is
+
+.. code-block:: text
+
+   phase(t) = (t x centre) mod 2^16
+
+where centre is the bin's 16-bit signed centre in units of 2^-16 cycles per
+sample. The phase restarts at each pass. Its upper eight bits select a table
+entry:
+
+.. code-block:: text
+
+   k    = phase[15:8]
+   C(k) = floor(127 x cos(2 pi k / 256) + 0.5)
+   S(k) = floor(127 x sin(2 pi k / 256) + 0.5)
+
+The sample (I, Q), with I and Q 8-bit signed, is turned back by the phase:
+
+.. code-block:: text
+
+   yI = (I x C + Q x S) >>> 7
+   yQ = (Q x C - I x S) >>> 7
+
+where >>> is an arithmetic shift right (floor). Both results lie in -254 to +254.
+A constant phase offset changes the power of a lane only through the rounding of
+the table, so restarting the phase at each pass costs almost nothing. The
+rounding makes the results depend on LANES, through d0, and the reference model
+uses the package's value.
+
+2.5 Delay lanes and power
+-------------------------
+
+Lane k of a bin (k = 0 to LANES - 1) serves delay d = d0 + k. It adds yI and yQ
+at window position t = k + n when chip n is 0, and subtracts them when chip n is
+1. Its four partial sums (segments s = 0 to 3) each cover chips 32s to 32s + 31:
+
+.. code-block:: text
+
+   PI(s) = sum over n = 32s .. 32s+31 of (+/-) yI(k + n)
+   PQ(s) = sum over n = 32s .. 32s+31 of (+/-) yQ(k + n)
+
+Each partial lies in -8,128 to +8,128 (14-bit signed). After each segment the
+bin's power unit forms PI(s)^2 + PQ(s)^2, and the hop power of the lane is
+
+.. code-block:: text
+
+   P = (sum over s of (PI(s)^2 + PQ(s)^2)) >> power_shift
+
+The derotated sample is at most 180.8 in magnitude (yI^2 + yQ^2 <= 32,701 over
+every input and table entry), so the hop power before the shift is at most
+Pmax = 4 x 32^2 x 32,701 = 133,943,296, below 2^27.
+
+2.6 Accumulation
+----------------
+
+Each partition accumulates the hop powers of its 512 hypotheses in one of its
+two accumulator SRAMs. The address of a hypothesis is
+
+.. code-block:: text
+
+   address = local_bin x 128 + (d + 64)
+
+where local_bin = bin - 4 x partition_index. On the first hop of a dwell the
+hop power is written alone, so no clearing pass is needed. On later hops the
+new value is the old one plus the hop power, saturated at 2^32 - 1.
+
+The accumulator bank of a dwell alternates from dwell to dwell, starting with
+bank 0 for dwell 0 after reset.
+
+The smallest power shift that keeps a full-scale dwell (every hop at Pmax) below
+saturation is given below for each dwell length.
+
+.. table:: Smallest power shift by dwell length
+
+   ==================  =============
+   dwell length        power shift
+   ==================  =============
+   2 to 32             0
+   33 to 64            1
+   65 to 128           2
+   129 to 256          3
+   ==================  =============
+
+2.7 Peak search
+---------------
+
+At the end of a dwell the search reads all 2,048 accumulators of the dwell's
+bank. The global index of a hypothesis is g = bin x 128 + (d + 64). The peak P is
+the largest value, and among equal values the one with the lowest g.
+
+The neighbours of the peak at bin b and delay d are:
+
+.. table:: Peak neighbours
+
+   ========  ===================  =====================
+   name      hypothesis           missing when
+   ========  ===================  =====================
+   E         (b, d - 1)           d = -64
+   L         (b, d + 1)           d = +63
+   B-        (b - 1, d)           b = 0
+   B+        (b + 1, d)           b = 15
+   ========  ===================  =====================
+
+A missing neighbour reads as zero.
+
+2.8 Detection and discriminators
+--------------------------------
+
+The dwell is detected when P is not zero and P >= THRESHOLD x 2^16. When the
+dwell is not detected, both discriminators are zero, neither loop changes and
+the lock flag of the correction word is clear.
+
+When it is detected, the discriminators are 16-bit signed fractions (2^-15
+units):
+
+.. code-block:: text
+
+   Dt = sign(L - E)   x floor(|L - E|   x 2^15 / (P + E + L))
+   Df = sign(B+ - B-) x floor(|B+ - B-| x 2^15 / (P + B- + B+))
+
+Dt is zero when E or L is missing, and Df is zero when B- or B+ is missing. Each
+denominator is 34 bits wide and is not zero when the dwell is detected. Both
+quotients lie in -16,384 to +16,384, because no neighbour exceeds P. A positive
+Dt means that the true delay lies above the peak's delay, and a positive Df that
+the true frequency lies above the peak's bin centre.
+
+Dividing by the peak as well as by its neighbours keeps the result near zero
+when both neighbours hold only sidelobes or noise.
+
+2.9 Delay loop
+--------------
+
+The measured delay, in units of 1/256 chip, is
+
+.. code-block:: text
+
+   mt = d x 256 + (Dt >>> 7)
+
+The delay loop is of second order, with a timing state tau and a rate state rho,
+both 20-bit two's complement that wrap:
+
+.. code-block:: text
+
+   rho' = rho + (mt >>> DELAY_KI)
+   tau' = tau + (mt >>> DELAY_KP) + rho'
+
+2.10 Frequency and frequency-rate tracker
+-----------------------------------------
+
+The measured frequency, in units of 2^-24 cycles per sample, uses the centres c
+of the dwell's set:
+
+.. code-block:: text
+
+   s  = c[b+1] - c[b]   when Df > 0
+      = c[b] - c[b-1]   when Df < 0
+      = 0               when Df = 0
+   mf = (c[b] x 256) + ((s x Df) >>> 7)       (24-bit, wraps)
+
+The spacing s is 17-bit signed. The tracker has a frequency state f (24-bit)
+and a rate state r (20-bit), both two's complement that wrap:
+
+.. code-block:: text
+
+   r' = r + (mf >>> FREQUENCY_KI)
+   f' = f + (mf >>> FREQUENCY_KP) + r'
+
+Both loops update once per detected dwell, and every dwell produces one
+correction word that carries tau, f and r after the update. Reset clears all
+four states.
+
+2.11 Correction and status
+--------------------------
+
+The correction word and its status bits are given in the interface
+specification. The status of a dwell's correction word records whether a hop
+was dropped, or a configuration write ignored, between the completion of the
+previous dwell's last hop and the completion of this dwell's last hop.
+
+3. Schedule
+===========
+
+3.1 Hop schedule
+----------------
+
+A pass takes W broadcast cycles and two turnaround cycles. Each hop adds 16
+cycles of bank switching ahead of its first pass. The first hop of a dwell whose
+set changed adds 17 cycles of partition writes (16 bin centres and the power
+shift).
+
+.. table:: Hop time by lane count
+
+   =======  ==============  ====================  ==================  ======================
+   LANES    passes per hop  hop cycles            lanes per partition accumulator SRAM cycles
+   =======  ==============  ====================  ==================  ======================
+   4        32              32 x 133 + 16 = 4,272 16                  32 of 133 per pass
+   8        16              16 x 137 + 16 = 2,208 32                  64 of 137 per pass
+   =======  ==============  ====================  ==================  ======================
+
+The throughput target is one hop in at most 4,600 cycles. LANES = 2 would need
+about 8,400 cycles, so the lane count is 4 or 8, whichever brings the partition
+nearer 18,000 cells at the first synthesis.
+
+3.2 Accumulator pipeline
+------------------------
+
+A single-port SRAM needs two cycles for each read-modify-write, so each lane
+holds its hop power in a result register and the pipeline has a whole pass to
+drain the 4 x LANES results. The control of each pass (bank, first-hop flag,
+delay base and power shift) is kept beside the result registers, one pass deep,
+because the next pass's control arrives before the drain ends.
+
+The last accumulator write of a pass happens exactly LAST_WRITE_OFFSET cycles
+after its pass start is on the partition pins (a constant of the package that
+the partition asserts). A dwell ends, and its bank passes to the search, at the
+last write of its last pass. A sample bank is released for the next hop in the
+cycle after the last accumulator write of the hop that it holds.
+
+3.3 Correction latency
+----------------------
+
+The correction latency runs from the last accumulator write of a dwell to the
+correction word at out_data, with the output link free. Its limit is 561 cycles.
+The budget is given below.
+
+.. table:: Correction latency budget
+
+   ====================================================  =======  =============
+   step                                                  cycles   ends at cycle
+   ====================================================  =======  =============
+   readout address issued (east register of the search)  1        1
+   partition address register, SRAM read, readout reg    3        4
+   top capture register, compare stages, neighbours      4        8 (address 0), 519 (address 511)
+   adjacent-bin rereads (two, at different addresses)    6        525
+   two dividers in parallel, 16-bit quotient             17       542
+   delay loop and frequency tracker updates              4        546
+   correction word and output register                   2        548
+   ====================================================  =======  =============
+
+The margin is 13 cycles. The RTL asserts the bound.
+
+4. Memories
+===========
+
+Every memory is an IHP single-port macro behind a wrapper, with the BIST inputs
+tied off and A_DLY tied to 1.
+
+.. table:: Memories
+
+   ===============  ===============================  ================  =========  ==================================
+   memory           macro                            size (um)         level      use
+   ===============  ===============================  ================  =========  ==================================
+   sample buffer 2  RM_IHPSG13_1P_512x16_c2_bm_bist  236.80 x 191.34   top        one hop of I and Q each
+   accumulators 2   RM_IHPSG13_1P_512x32_c2_bm_bist  416.64 x 191.34   partition  512 hypotheses, ping-pong by dwell
+   ===============  ===============================  ================  =========  ==================================
+
+The sample buffer holds sample m of a hop at address m (0 to 255). The reference
+chips of samples 64 to 191 are held in a 128-bit register for each bank. The
+slow-corner clock-to-output of both macros is about 6.4 ns of the 8.70 ns
+period, so every SRAM output goes straight into a register beside the macro,
+through at most a bank-select multiplexer.
+
+5. Clocks, reset, scan and modes
+================================
+
+5.1 Clock
+---------
+
+The design has one clock domain, ``clk``, at 8.70 ns in functional mode and
+50 ns in scan shift. The top's tree starts at the clk pin on the west edge, runs
+as a buffered trunk along the corridor, and splits into a balanced tree that
+ends at each partition's clk pin and at the top's west and east clusters. A
+buffer of its own drives each partition's clk pin.
+
+.. table:: Clock budgets at the slow corner
+
+   =================================================  ============  ===================================
+   quantity                                           plan          limit
+   =================================================  ============  ===================================
+   top tree, clk pin to partition clk pins            about 2.0 ns
+   partition latency budget, clk pin to its sinks     about 1.4 ns  one value, within 0.2 ns in all four
+   top sinks, matched to partition sinks              about 3.4 ns  insertion at most 5.1 ns
+   skew over the whole domain                         0.55 ns       0.6 ns
+   =================================================  ============  ===================================
+
+The skew budget is split into 0.15 ns for the top tree to its leaf roots and the
+partition pins, 0.20 ns for the top's leaf trees and 0.20 ns inside a
+partition. Skew and insertion are propagated arrivals without derates, at every
+corner. The common trunk is about 0.8 ns of 3.4 ns, so 5% OCV costs about
+0.26 ns of setup and hold on each boundary path, which the port budgets allow.
+
+5.2 Reset
+---------
+
+rst_n is asserted asynchronously and released through a two-stage synchronizer
+at the top and in each partition. The raw rst_n reaches every synchronizer
+within one period. In test_mode each synchronizer passes rst_n straight through.
+
+A reset clears every register, both bank selects, the dwell count and the loop
+states, abandons any hop in flight, and sets the configuration registers and
+both configuration sets to their reset values. While the top or a partition is
+in reset, none of its ports accepts a transfer: in_ready and out_valid are low,
+and no broadcast or readout is sent. The top keeps in_ready low for eight cycles
+after its own reset is released, so that every partition is out of reset before
+the first transfer.
+
+5.3 Scan and clock gates
+------------------------
+
+Scan flops replace every register at both levels. Clock gates are the kit's
+sg13g2_slgcp_1 behind a wrapper, and scan_en opens them. Each partition has
+three chains, and the top has twelve, each through a segment of the top's own
+flops and then one partition chain, so that no chain exceeds 1,300 flops. A
+lockup latch sits where a chain leaves one clock tree for the other.
+
+.. table:: Modes
+
+   ======  ==========  ========  =========
+   mode    clk         scan_en   test_mode
+   ======  ==========  ========  =========
+   func    8.70 ns     0         0
+   shift   50 ns       1         1
+   ======  ==========  ========  =========
+
+6. Floorplan
+============
+
+The top outline is a 2.5:1 rectangle, long side west to east, of about
+3,750 x 1,500 um in the first estimate. It is fixed at RTL freeze from the
+partition outline.
+
+.. table:: Top regions
+
+   ===========  =================  ==============  ==============================================
+   region       x (um)             y (um)          contents
+   ===========  =================  ==============  ==============================================
+   west         0 to 280           full height     in_*, clk and rst_n pins, sample buffer SRAMs,
+                                                   input link, configuration, pass sequencer,
+                                                   broadcast launch registers
+   corridor     280 to 3,500       20 to 130       broadcast and readout buses, clock trunk,
+                                                   reset and scan links
+   partitions   280 + 800 i        130 to 1,480    correlator_0 to correlator_3, R0, 20 um
+                                                   channels
+   east         3,500 to 3,750     full height     readout capture, search, discriminators,
+                                                   loops, output link, out_* pins
+   ===========  =================  ==============  ==============================================
+
+Each partition is about 780 x 1,350 um in the first estimate. Its two SRAMs
+stand unturned in its northern half, one in R0 above one in MX, so that both pin
+edges face a west-to-east row between them that holds the accumulator pipeline
+and readout registers. The lane array sits below, and the derotators and port
+registers lie along the south edge, where every partition pin is placed.
+Turning the macros would run their Metal4 supply stripes parallel to the Metal5
+straps, which could then not reach them.
+
+7. Power grid
+=============
+
+Partitions route signals on Metal1 to Metal5 and build their grid with Metal1
+rails, Metal5 straps (which also cross the SRAMs' Metal4 supply pins) and
+TopMetal1 straps, which are their supply pins. The top routes up to TopMetal2
+and joins each partition's TopMetal1 pins from TopMetal2 straps. The static
+IR-drop limit of 3% is shared, at most 2.0% inside a partition and 1.0% at the
+top.
+
+8. Timing budgets
+=================
+
+The west link has 3.5 ns of outside delay in both directions and the east link
+4.4 ns, both against the mean clock arrival at the registers. Reset and test
+ports have 4.4 ns in functional mode, and every port has 10 ns in scan shift.
+The setup uncertainty is 0.26 ns and the hold uncertainty 50 ps, with 5% OCV
+derates.
+
+Every partition input is captured in a register at its pin and every output
+leaves a register, so each boundary crossing is one cycle. The partition's port
+budgets are given below.
+
+.. table:: Partition port budgets
+
+   ==========================================  ============================  =================================
+   crossing                                    budget at the partition pin   longest route
+   ==========================================  ============================  =================================
+   broadcast from the pass sequencer (west)    arrive by 4.0 ns              to correlator_3, about 2,900 um
+   readout requests from the search (east)     arrive by 4.0 ns              to correlator_0, about 3,100 um
+   readout data, partition to top              valid by 2.0 ns               correlator_0 to east, 3,100 um
+   ==========================================  ============================  =================================
+
+9. Sizes
+========
+
+The top has about 13,000 cells of its own, the partition about 18,000 at
+LANES = 4, and the whole about 85,000 with ten SRAMs. Cells are counted at the
+first synthesis, and the estimate is then corrected.
