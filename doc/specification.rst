@@ -102,8 +102,8 @@ Replay runs in passes. Pass p of a hop (p = 0 to 127/LANES) serves delays
 d0 = -64 + p x LANES to d0 + LANES - 1 in all 16 bins. It broadcasts the window
 of W = 128 + LANES - 1 samples that these delays need. Window position t
 (t = 0 to W - 1) carries hop sample 64 + d0 + t and reference chip t, where the
-chip is 0 from t = 128 on. Every partition clears its chip delay line at a pass
-start.
+chip is 0 from t = 128 on. Each lane starts at its own first chip, so nothing of
+the previous pass reaches it.
 
 2.4 Derotation
 --------------

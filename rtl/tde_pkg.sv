@@ -30,7 +30,7 @@ package tde_pkg;
   localparam int CTRL_APPLY      = 11;
 
   // Pass start on the partition pins to the last accumulator write of that pass
-  localparam int LAST_WRITE_OFFSET = 180;
+  localparam int LAST_WRITE_OFFSET = 165;
 
   // Partition register numbers carried in the index field of a write
   localparam int PREG_POWER_SHIFT = 16;
