@@ -306,11 +306,39 @@ module config_registers
   assign delay_gains     = set_delay_gains[result_bank];
   assign frequency_gains = set_frequency_gains[result_bank];
 
-  logic centre_clk;
+  // Centres around the peak, selected a cycle after the peak bin arrives
+  // from the east so that the crossing is register to register.
+  logic [3:0] selected_bin;
+  logic       centre_load;
+  logic       bin_clk;
+  logic       centre_clk;
+
+  clock_gate u_bin_gate (
+    .clk       (clk),
+    .enable    (peak_load),
+    .scan_en   (scan_en),
+    .gated_clk (bin_clk)
+  );
+
+  always_ff @(posedge bin_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      selected_bin <= '0;
+    end else begin
+      selected_bin <= peak_bin;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      centre_load <= 1'b0;
+    end else begin
+      centre_load <= peak_load;
+    end
+  end
 
   clock_gate u_centre_gate (
     .clk       (clk),
-    .enable    (peak_load),
+    .enable    (centre_load),
     .scan_en   (scan_en),
     .gated_clk (centre_clk)
   );
@@ -321,9 +349,9 @@ module config_registers
       centre_peak  <= '0;
       centre_above <= '0;
     end else begin
-      centre_below <= set_centre[result_bank][peak_bin - 4'd1];
-      centre_peak  <= set_centre[result_bank][peak_bin];
-      centre_above <= set_centre[result_bank][peak_bin + 4'd1];
+      centre_below <= set_centre[result_bank][selected_bin - 4'd1];
+      centre_peak  <= set_centre[result_bank][selected_bin];
+      centre_above <= set_centre[result_bank][selected_bin + 4'd1];
     end
   end
 

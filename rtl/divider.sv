@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// divider.sv: sequential restoring divider for discriminators
+// divider.sv: sequential divider for the discriminators
 // -----------------------------------------------------------------------------
 module divider (
   input  logic        clk,
@@ -21,18 +21,17 @@ module divider (
   logic [STEP_BITS-1:0]     step;
   logic [33:0]              divisor;
   logic                     result_negative;
-  logic [33:0]              remainder;
+  logic signed [34:0]       remainder;
   logic [STEPS-1:0]         shift;
-  logic [34:0]              trial;
-  logic [33:0]              difference;
-  logic                     fits;
+  logic signed [35:0]       trial;
+  logic signed [35:0]       next_remainder;
 
   // Iteration
-  // The numerator is below the denominator, so half of it is a valid first
-  // remainder and its last bit is brought down in the first step.
-  assign trial      = {remainder, shift[STEPS-1]};
-  assign difference = trial[33:0] - divisor;
-  assign fits       = (trial >= {1'b0, divisor});
+  // A negative partial remainder is kept instead of restored, and the next
+  // step adds the divisor back. The quotient bits equal those of a restoring
+  // divider, and no select follows the carry chain.
+  assign trial          = {remainder, shift[STEPS-1]};
+  assign next_remainder = remainder[34] ? trial + {2'b00, divisor} : trial - {2'b00, divisor};
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -49,6 +48,9 @@ module divider (
       end else if (busy) begin
         busy <= (step != STEP_BITS'(STEPS - 1));
         step <= step + 1'b1;
+      end
+      if (start) begin
+        start_when_idle: assert (!busy && !signing);
       end
     end
   end
@@ -74,6 +76,8 @@ module divider (
   end
 
   // Partial remainder and quotient bits
+  // The numerator is below the denominator, so half of it is a valid first
+  // remainder, and its last bit is brought down in the first step.
   logic iterate_clk;
 
   clock_gate u_iterate_gate (
@@ -88,11 +92,11 @@ module divider (
       remainder <= '0;
       shift     <= '0;
     end else if (start) begin
-      remainder <= {3'b000, magnitude[31:1]};
+      remainder <= {4'b0000, magnitude[31:1]};
       shift     <= {magnitude[0], {(STEPS-1){1'b0}}};
     end else begin
-      remainder <= fits ? difference : trial[33:0];
-      shift     <= {shift[STEPS-2:0], fits};
+      remainder <= next_remainder[34:0];
+      shift     <= {shift[STEPS-2:0], !next_remainder[35]};
     end
   end
 
@@ -111,12 +115,6 @@ module divider (
       quotient <= '0;
     end else begin
       quotient <= result_negative ? -shift : shift;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (start) begin
-      start_when_idle: assert (!busy && !signing);
     end
   end
 

@@ -86,6 +86,9 @@ module output_link (
       reply_full      <= reply_valid || (reply_full && !load_reply);
       reply_taken     <= load_reply;
       out_valid       <= load_correction || load_reply || (out_valid && !out_ready);
+      if (reply_valid) begin
+        reply_register_free: assert (!reply_full);
+      end
     end
   end
 
@@ -109,12 +112,6 @@ module output_link (
     end else begin
       out_data   <= {42'd0, reply_word};
       out_status <= 8'b0000_0001;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reply_valid) begin
-      reply_register_free: assert (!reply_full);
     end
   end
 

@@ -258,6 +258,9 @@ module pass_sequencer
       end
       dwell_end      <= counting && ending_last && (countdown == COUNTDOWN_BITS'(1));
       replay_release <= counting && (countdown == '0);
+      if (last_launch) begin
+        countdown_free: assert (!counting);
+      end
     end
   end
 
@@ -271,12 +274,6 @@ module pass_sequencer
       result_bank         <= current_bank;
       result_hop_error    <= current_hop_error;
       result_config_error <= current_config_error;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (last_launch) begin
-      countdown_free: assert (!counting);
     end
   end
 

@@ -229,22 +229,19 @@ module peak_search
   logic       upper_winner;
   logic [1:0] lower_index;
   logic [1:0] upper_index;
-  logic [1:0] winner;
   logic [1:0] peak_partition;
-  logic [8:0] final_address;
-  logic       final_clk;
 
   assign lower_index = {1'b0, lower_winner};
   assign upper_index = {1'b1, upper_winner};
-  assign winner      = (peak[upper_index] > peak[lower_index]) ? upper_index : lower_index;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      compare_pairs <= 1'b0;
-      compare_final <= 1'b0;
-      peak_ready    <= 1'b0;
-      lower_winner  <= 1'b0;
-      upper_winner  <= 1'b0;
+      compare_pairs  <= 1'b0;
+      compare_final  <= 1'b0;
+      peak_ready     <= 1'b0;
+      lower_winner   <= 1'b0;
+      upper_winner   <= 1'b0;
+      peak_partition <= '0;
     end else begin
       compare_pairs <= scan_value && (scan_address == LAST_ADDRESS);
       compare_final <= compare_pairs;
@@ -253,42 +250,50 @@ module peak_search
         lower_winner <= (peak[1] > peak[0]);
         upper_winner <= (peak[3] > peak[2]);
       end
-    end
-  end
-
-  clock_gate u_final_gate (
-    .clk       (clk),
-    .enable    (compare_final),
-    .scan_en   (scan_en),
-    .gated_clk (final_clk)
-  );
-
-  always_ff @(posedge final_clk or negedge reset_n) begin
-    if (!reset_n) begin
-      peak_partition <= '0;
-      final_address  <= '0;
-      peak_value     <= '0;
-      early_value    <= '0;
-      late_value     <= '0;
-    end else begin
-      peak_partition <= winner;
-      final_address  <= peak_address[winner];
-      peak_value     <= peak[winner];
-      early_value    <= early[winner];
-      late_value     <= late[winner];
+      if (compare_final) begin
+        peak_partition <= (peak[upper_index] > peak[lower_index]) ? upper_index : lower_index;
+      end
+      lockstep_readout: assert ((readout_valid == '0) || (readout_valid == '1));
+      if (search_start) begin
+        search_idle: assert (issue == ISSUE_IDLE);
+      end
     end
   end
 
   // Peak and its neighbours
+  // The values are copied a cycle after the compare, so the partition index
+  // that selects them comes straight from a register.
+  logic [8:0] final_address;
   logic [3:0] below_bin;
   logic [3:0] above_bin;
+  logic       final_clk;
 
+  assign final_address = peak_address[peak_partition];
   assign peak_bin      = {peak_partition, final_address[8:7]};
   assign peak_delay    = final_address[6:0];
   assign below_bin     = peak_bin - 4'd1;
   assign above_bin     = peak_bin + 4'd1;
   assign below_address = {below_bin[1:0], peak_delay};
   assign above_address = {above_bin[1:0], peak_delay};
+
+  clock_gate u_final_gate (
+    .clk       (clk),
+    .enable    (peak_ready),
+    .scan_en   (scan_en),
+    .gated_clk (final_clk)
+  );
+
+  always_ff @(posedge final_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      peak_value  <= '0;
+      early_value <= '0;
+      late_value  <= '0;
+    end else begin
+      peak_value  <= peak[peak_partition];
+      early_value <= early[peak_partition];
+      late_value  <= late[peak_partition];
+    end
+  end
 
   // Adjacent-bin rereads
   logic below_clk;
@@ -310,12 +315,5 @@ module peak_search
 
   assign neighbours_ready = capture_valid && (capture_count == 10'(BINS_PER_PART * DELAYS + 1));
   assign above_value      = capture[above_bin[3:2]];
-
-  always_ff @(posedge clk) begin
-    lockstep_readout: assert ((readout_valid == '0) || (readout_valid == '1));
-    if (search_start) begin
-      search_idle: assert (issue == ISSUE_IDLE);
-    end
-  end
 
 endmodule

@@ -79,6 +79,15 @@ module sample_buffer
           end
         end
       end
+      if (sample_write) begin
+        write_to_free_bank: assert (!bank_full[write_bank]);
+      end
+      if (replay_take) begin
+        take_queued_bank: assert (bank_queued[take_bank]);
+      end
+      if (replay_release) begin
+        release_replayed_bank: assert (bank_full[release_bank] && !bank_queued[release_bank]);
+      end
     end
   end
 
@@ -209,18 +218,6 @@ module sample_buffer
       replay_sample <= '0;
     end else begin
       replay_sample <= read_data[read_source];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (sample_write) begin
-      write_to_free_bank: assert (!bank_full[write_bank]);
-    end
-    if (replay_take) begin
-      take_queued_bank: assert (bank_queued[take_bank]);
-    end
-    if (replay_release) begin
-      release_replayed_bank: assert (bank_full[release_bank] && !bank_queued[release_bank]);
     end
   end
 
