@@ -16,6 +16,7 @@ module hop_estimator_tb;
   localparam logic [3:0] OP_FIGURES = 4'h5;
   localparam logic [3:0] OP_VALID   = 4'h6;
   localparam logic [3:0] OP_LIMIT   = 4'h7;
+  localparam logic [3:0] OP_TEST    = 4'h8;
   localparam logic [3:0] OP_END     = 4'hF;
 
   localparam logic [3:0] KIND_END          = 4'hF;
@@ -263,18 +264,34 @@ module hop_estimator_tb;
     end
     cycle_limit = longint'(stimulus[0][23:0]) * 16;
     loaded      = 1'b1;
+    position    = 1;
 
-    // Power-on reset with the first word already offered. rst_n is pulsed
-    // twice: the first pulse clears a random start, and the second gives every
-    // synchronized reset a falling edge, which a start from all zeros lacks.
-    #1 rst_n = 1'b0;
-    present(next_send(0));
-    repeat (RESET_CYCLES) next_cycle();
-    rst_n = 1'b1;
-    repeat (RELEASE_CYCLES / 2) next_cycle();
-    rst_n = 1'b0;
-    repeat (RESET_CYCLES) next_cycle();
-    rst_n = 1'b1;
+    // Mode from power-on
+    while (stimulus[position][31:28] == OP_TEST) begin
+      test_mode = stimulus[position][0];
+      position++;
+    end
+
+    // Power-on reset with the first word already offered
+    if (test_mode) begin
+      // The bypass takes rst_n to every register directly, so a pulse that
+      // ends before the first clock edge must clear them all.
+      #1 rst_n = 1'b0;
+      present(next_send(position));
+      #1 rst_n = 1'b1;
+    end else begin
+      // rst_n is pulsed twice: the first pulse clears a random start, and the
+      // second gives every synchronized reset a falling edge, which a start
+      // from all zeros lacks.
+      #1 rst_n = 1'b0;
+      present(next_send(position));
+      repeat (RESET_CYCLES) next_cycle();
+      rst_n = 1'b1;
+      repeat (RELEASE_CYCLES / 2) next_cycle();
+      rst_n = 1'b0;
+      repeat (RESET_CYCLES) next_cycle();
+      rst_n = 1'b1;
+    end
 
     forever begin
       op       = stimulus[position][31:28];
@@ -324,6 +341,7 @@ module hop_estimator_tb;
         end
         OP_READY:   ready_mode = argument[1:0];
         OP_VALID:   random_valid = argument[0];
+        OP_TEST:    test_mode = argument[0];
         OP_FIGURES: figure_dwell_length = int'(argument);
         OP_LIMIT:   ;
         OP_END:     break;
@@ -340,6 +358,9 @@ module hop_estimator_tb;
   // Link checker and scoreboard
   // ---------------------------------------------------------------------------
   logic        reset_seen;
+  logic        reset_pulse;
+  logic        release_bypass;
+  logic        after_reset;
   int          since_release;
   int          monitor_segment;
   logic        previous_rst_n;
@@ -357,6 +378,9 @@ module hop_estimator_tb;
 
   initial begin
     reset_seen            = 1'b0;
+    reset_pulse           = 1'b0;
+    release_bypass        = 1'b0;
+    after_reset           = 1'b0;
     since_release         = 0;
     monitor_segment       = 0;
     correction_next       = 0;
@@ -417,6 +441,10 @@ module hop_estimator_tb;
     reply_next++;
   endtask
 
+  // A reset pulse can fall between two clock edges
+  always @(negedge rst_n)
+    reset_pulse = 1'b1;
+
   always @(posedge clk) begin : monitor
     if (loaded) begin
 
@@ -430,9 +458,14 @@ module hop_estimator_tb;
       end
 
       // Reset and release window
+      after_reset = !previous_rst_n || reset_pulse;
+      if (!rst_n || reset_pulse) begin
+        reset_seen     = 1'b1;
+        since_release  = 0;
+        release_bypass = test_mode;
+      end
+      reset_pulse = 1'b0;
       if (!rst_n) begin
-        reset_seen    = 1'b1;
-        since_release = 0;
         if (!previous_rst_n && in_ready)
           fail("in_ready high during reset");
         if (!previous_rst_n && out_valid)
@@ -444,6 +477,10 @@ module hop_estimator_tb;
           fail($sformatf("unknown value on in_ready %b or out_valid %b", in_ready, out_valid));
         if (since_release <= RELEASE_CYCLES && in_ready)
           fail($sformatf("in_ready high %0d cycles after reset release", since_release));
+
+        // In test mode the top's reset ends with rst_n, and both banks are free
+        if (release_bypass && since_release == RELEASE_CYCLES + 1 && !in_ready)
+          fail($sformatf("in_ready still low %0d cycles after a reset released in test mode", since_release));
       end
 
       if (rst_n && reset_seen) begin
@@ -466,7 +503,7 @@ module hop_estimator_tb;
         end
 
         // Output stability while stalled
-        if (previous_rst_n && previous_out_valid && !previous_out_ready) begin
+        if (!after_reset && previous_out_valid && !previous_out_ready) begin
           if (!out_valid)
             fail("out_valid fell before the word was taken");
           else if (out_data != previous_out_data || out_status != previous_out_status)
@@ -477,7 +514,7 @@ module hop_estimator_tb;
           fail("unknown bits on out_data or out_status while out_valid is high");
 
         // Newly presented correction words
-        if (out_valid && !out_status[0] && !(previous_rst_n && previous_out_valid && !previous_out_ready)) begin
+        if (out_valid && !out_status[0] && !(!after_reset && previous_out_valid && !previous_out_ready)) begin
           if (corrections_presented < HOP_DEPTH)
             present_cycle[corrections_presented] = cycle;
           corrections_presented++;

@@ -27,6 +27,7 @@ OP_BLOCKED = 0x4
 OP_FIGURES = 0x5
 OP_VALID   = 0x6
 OP_LIMIT   = 0x7
+OP_TEST    = 0x8
 OP_END     = 0xF
 
 READY_LOW    = 0
@@ -178,6 +179,9 @@ class Run:
     def valid(self, random_gaps):
         self.operation(OP_VALID, int(random_gaps))
 
+    def test_mode(self, level):
+        self.operation(OP_TEST, int(level))
+
     def figures(self, dwell_length):
         self.operation(OP_FIGURES, dwell_length)
 
@@ -231,28 +235,38 @@ def workload():
     run.figures(2)
     run.ready(READY_HIGH)
     run.send(write(THRESHOLD, 40), write(COMMIT, 1))
-    # Four dwells, and one hop more so that the last dwell's bank release shows on in_ready
+    # Four dwells, and one hop more so that the last dwell's bank release shows on in_ready. The
+    # track stays in correlator_0 near delay -55, so each search reads the peak while the next
+    # dwell's first passes drain into the other bank of that partition.
     for index in range(9):
-        run.hop(delay=-17.3 + 0.35 * index, doppler=420 + 25 * index, amplitude=36, noise=16)
+        run.hop(delay=-56.3 + 0.35 * index, doppler=-1700 + 25 * index, amplitude=36, noise=16)
     require(len(run.dwells()) == 4, run, "four dwells expected")
     require(all(dwell["detected"] for dwell in run.dwells()), run, "every dwell must be detected")
+    require(all(dwell["peak_bin"] < 4 for dwell in run.dwells()), run, "every peak must lie in correlator_0")
     return run
 
 
 def reset_mid_hop():
     run = Run("reset_mid_hop", 2)
+
+    # Power-on and the first segment in test mode, with the peak in correlator_2
+    run.test_mode(True)
     run.ready(READY_HIGH)
     for _ in range(2):
-        run.hop(delay=12.4, doppler=-700)
+        run.hop(delay=12.4, doppler=400)
     run.settle(12000)
-    run.hop(delay=12.6, doppler=-690)
+    run.hop(delay=12.6, doppler=410)
     cut = hop(run.rng, delay=-33.2, doppler=900)
     run.send(cut[:100])
+
+    # Functional mode from the reset in mid-hop on
+    run.test_mode(False)
     run.reset()
     run.send(cut[100:])
     for _ in range(2):
-        run.hop(delay=-33.2, doppler=900)
+        run.hop(delay=12.4, doppler=-700)
     require(len(run.dwells(0)) == 1 and len(run.dwells(1)) == 1, run, "one dwell on each side of the reset")
+    require(8 <= run.dwells(0)[0]["peak_bin"] < 12, run, "the test-mode dwell must peak in correlator_2")
     require(run.dwells(1)[0]["detected"] and not run.dwells(1)[0]["hop_error"], run, "the resumed dwell must lock")
     return run
 
@@ -310,40 +324,46 @@ def framing():
 def config_straddle():
     run = Run("config_straddle", 5)
     run.ready(READY_HIGH)
-    signal = dict(delay=7.4, doppler=-520, amplitude=34)
     set_a = centres(200, -60)
     set_b = centres(320, 110)
     set_c = centres(150, 0)
 
+    # A weak signal between bins 14 and 15 of set A, then a strong one on bin 4 of set B. The weak
+    # one keeps the frequency discriminator sensitive to small errors in the bin 15 powers.
+    signal_a = dict(delay=7.4, doppler=1290, amplitude=12, noise=10)
+    signal_b = dict(delay=7.4, doppler=set_b[4], amplitude=34)
+
     # Set A committed just before the first hop of dwell 0 completes
-    words = hop(run.rng, **signal)
+    words = hop(run.rng, **signal_a)
     run.send(words[:255], centre_writes(set_a), write(POWER_SHIFT, 1), write(COMMIT, 1), words[255])
 
     # Bins 0-7 of set B in mid-dwell, held for a later dwell
-    words = hop(run.rng, **signal)
+    words = hop(run.rng, **signal_a)
     run.send(words[:90], centre_writes(set_b, range(8)), read(BIN_CENTRE + 3), read(COMMIT), words[90:])
 
     # Dwell 1 completes its first hop without a commit, then bins 8-15 and COMMIT arrive
-    words = hop(run.rng, **signal)
+    words = hop(run.rng, **signal_a)
     run.send(words, centre_writes(set_b, range(8, 16)), write(COMMIT, 1), write(COMMIT, 1), read(COMMIT),
              read(BIN_CENTRE + 12))
-    run.hop(**signal)
+    run.hop(**signal_a)
 
     # Dwell 2 takes set B whole, then a commit of set C is withdrawn by a later write
-    words = hop(run.rng, **signal)
+    words = hop(run.rng, **signal_b)
     run.send(words, centre_writes(set_c), write(COMMIT, 1), read(COMMIT))
-    words = hop(run.rng, **signal)
+    words = hop(run.rng, **signal_b)
     run.send(words[:30], write(THRESHOLD, 3), read(COMMIT), read(BIN_CENTRE + 0), read(THRESHOLD), words[30:])
 
     # Dwell 3 keeps set B
     for _ in range(2):
-        run.hop(**signal)
+        run.hop(**signal_b)
     dwells = run.dwells()
     require(len(dwells) == 4, run, "four dwells expected")
     expected_sets = [set_a, set_a, set_b, set_b]
-    for dwell, wanted in zip(dwells, expected_sets):
+    expected_bins = [14, 14, 4, 4]
+    for dwell, wanted, place in zip(dwells, expected_sets, expected_bins):
         require(dwell["set"]["centres"] == wanted, run, f"dwell {dwell['index']} has the wrong centres")
         require(dwell["detected"], run, f"dwell {dwell['index']} must lock")
+        require(dwell["peak_bin"] == place, run, f"dwell {dwell['index']} peak in bin {dwell['peak_bin']}")
     return run
 
 
@@ -443,8 +463,11 @@ def dwell_length():
     run = Run("dwell_length", 10)
     run.ready(READY_HIGH)
     signal = dict(delay=-9.6, doppler=-380)
-    for _ in range(2):
-        run.hop(**signal)
+
+    # An unlisted address in the second hop of dwell 0, whose sample bank differs from the first's
+    run.hop(**signal)
+    words = hop(run.rng, **signal)
+    run.send(words[:180], write(0x1E, 0x0001), words[180:])
 
     # Out-of-range lengths and an unlisted address in the first hop of dwell 1
     words = hop(run.rng, **signal)
@@ -459,7 +482,7 @@ def dwell_length():
     dwells = run.dwells()
     require(len(dwells) == 2, run, "two complete dwells expected")
     require(dwells[1]["set"]["dwell_length"] == 3 and dwells[1]["config_error"], run, "dwell 1 has three hops and a config error")
-    require(not dwells[0]["config_error"], run, "dwell 0 has no config error")
+    require(dwells[0]["config_error"], run, "dwell 0 has a config error")
     return run
 
 
