@@ -1,0 +1,57 @@
+# -----------------------------------------------------------------------------
+# Makefile: tests, flow and sign-off of both levels
+# -----------------------------------------------------------------------------
+SHELL := /bin/bash
+
+export PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR    := /tmp
+
+PYTHON  ?= /usr/bin/python3
+THREADS ?= 4
+SIGNOFF  = signoff run -j $(THREADS)
+LEVELS   = correlator hop_estimator
+
+.PHONY: test test-function test-partition-flow test-early cases \
+        synth place views signoff clean
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+# The function checks and the partition's flow run side by side.
+test:
+	$(MAKE) -j 2 --no-print-directory test-function test-partition-flow
+	$(MAKE) --no-print-directory test-early
+
+test-function:
+	$(SIGNOFF) signoff/hop_estimator.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_hop_estimator
+	$(SIGNOFF) signoff/correlator.toml --only lock,design --out build/signoff/ci_correlator
+
+test-partition-flow:
+	$(MAKE) -f flow.mk LEVEL=correlator place check_floorplan
+
+test-early:
+	$(MAKE) -f flow.mk LEVEL=hop_estimator synth
+	$(SIGNOFF) signoff/correlator.toml --early build/correlator/4_place.odb
+	$(SIGNOFF) signoff/hop_estimator.toml --early build/hop_estimator/1_synth.v
+
+# -----------------------------------------------------------------------------
+# Generated test cases
+# -----------------------------------------------------------------------------
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+# -----------------------------------------------------------------------------
+# Flow
+# -----------------------------------------------------------------------------
+synth:
+	$(MAKE) -f flow.mk LEVEL=correlator synth
+	$(MAKE) -f flow.mk LEVEL=hop_estimator synth
+
+place:
+	$(MAKE) -f flow.mk LEVEL=correlator place
+	$(MAKE) -f flow.mk LEVEL=correlator abstract
+	$(MAKE) -f flow.mk LEVEL=hop_estimator place
+
+clean:
+	rm -rf $(addprefix build/,$(LEVELS) signoff)

@@ -1,0 +1,70 @@
+# -----------------------------------------------------------------------------
+# hop_estimator.tcl: top-level settings by flow stage
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# The outline follows from the partition's own outline, read from its view.
+set partition_master    correlator
+set partition_count     4
+set tech_dbu            [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set partition_view      [[ord::get_db] findMaster $partition_master]
+set partition_width     [expr {double([$partition_view getWidth]) / $tech_dbu}]
+set partition_height    [expr {double([$partition_view getHeight]) / $tech_dbu}]
+
+set west_width          280.00
+set corridor_top        130.00
+set channel_width        20.00
+set east_gap             40.00
+set east_width          250.00
+set north_margin         20.00
+
+set die_width  [expr {$west_width + $partition_count * $partition_width +
+                      ($partition_count - 1) * $channel_width + $east_gap + $east_width}]
+# The outline is 2.5:1, and the strip above the partitions takes the rest
+set die_height [expr {$die_width / 2.5}]
+if {$die_height < $corridor_top + $partition_height + $north_margin} {
+  utl::error FLW 60 "a 2.5:1 outline leaves no room above the partitions"
+}
+set core_margin           4.80
+
+set min_signal_layer    Metal2
+set max_signal_layer    TopMetal2
+
+# Sample-buffer SRAMs in the west region, unturned, pins facing each other
+set macro_master        RM_IHPSG13_1P_512x16_c2_bm_bist
+set macro_row_height     60.00
+set macro_halo           10.00
+
+# Pins by edge, in order from south to north or west to east
+set south_pin_pitch       4.80
+set side_pin_pitch        4.20
+set pin_groups {
+  west   {clk rst_n in_valid in_ready in_data[*]}
+  east   {out_valid out_ready out_data[*] out_status[*]}
+  south  {scan_en test_mode scan_in[*] scan_out[*]}
+}
+set pin_sides           $pin_groups
+set west_pin_centre     380.00
+set east_pin_centre     750.00
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+set rail_width            0.44
+set strap_layer         Metal5
+set strap_width           2.00
+set strap_pitch          20.16
+set vertical_layer      TopMetal1
+set vertical_width        5.00
+set vertical_pitch       75.60
+set supply_layer        TopMetal2
+set supply_width          5.00
+set supply_pitch         75.60
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+set max_chain_length      1300
+set place_density         0.60

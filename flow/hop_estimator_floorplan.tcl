@@ -1,0 +1,118 @@
+# -----------------------------------------------------------------------------
+# hop_estimator_floorplan.tcl: partitions, sample buffers and pins
+# -----------------------------------------------------------------------------
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set dbu   [$block getDbUnitsPerMicron]
+set row   [lindex [$block getRows] 0]
+set site  [expr {double([[$row getSite] getWidth]) / $dbu}]
+set row_y [expr {double([[$row getSite] getHeight]) / $dbu}]
+
+set core_left   [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top    [expr {double([$core yMax]) / $dbu}]
+
+proc on_grid {value origin step} {
+  expr {$origin + round(($value - $origin) / $step) * $step}
+}
+
+proc instances_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [$inst getName]
+    }
+  }
+  lsort -dictionary $found
+}
+
+# -----------------------------------------------------------------------------
+# Partitions
+# -----------------------------------------------------------------------------
+# correlator_0 to correlator_3 from west to east above the corridor, with
+# plain channels between them.
+set partitions [instances_of $partition_master]
+if {[llength $partitions] != $partition_count} {
+  utl::error FLW 40 "expected $partition_count partitions, found [llength $partitions]"
+}
+set partition_y [on_grid $corridor_top $core_bottom $row_y]
+set index 0
+foreach name $partitions {
+  set x [expr {$west_width + $index * ($partition_width + $channel_width)}]
+  place_macro -macro_name $name -location [list [on_grid $x $core_left $site] $partition_y] \
+    -orientation R0 -exact
+  incr index
+}
+
+# Rows between the partitions' north edge and the die edge would strand
+# cells in a strip that no supply strap reaches, so they are removed.
+set partition_top [expr {round(($partition_y + $partition_height) * $dbu)}]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] > $partition_top} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# Keep-out ring around each partition, so that corridor cells stay clear
+# of its pins
+set halo [expr {round($macro_halo * $dbu)}]
+foreach name $partitions {
+  odb::dbBox_create [$block findInst $name] $halo $halo $halo $halo
+}
+
+# No cells in the channels between partitions
+set channel_bottom [expr {round($partition_y * $dbu)}]
+set channel_top    [expr {round(($partition_y + $partition_height) * $dbu)}]
+foreach west_name [lrange $partitions 0 end-1] east_name [lrange $partitions 1 end] {
+  set west_edge [[[$block findInst $west_name] getBBox] xMax]
+  set east_edge [[[$block findInst $east_name] getBBox] xMin]
+  set blockage [odb::dbBlockage_create $block $west_edge $channel_bottom $east_edge $channel_top]
+}
+
+# -----------------------------------------------------------------------------
+# Sample-buffer SRAMs
+# -----------------------------------------------------------------------------
+# Stacked in the west region, flush with the core's west and north edges.
+# The first by name stays R0 with its pins facing down, the second is MX
+# with its pins up.
+set buffers [instances_of $macro_master]
+if {[llength $buffers] != 2} {
+  utl::error FLW 41 "expected two $macro_master instances, found [llength $buffers]"
+}
+set master      [[$block findInst [lindex $buffers 0]] getMaster]
+set macro_width [expr {double([$master getWidth]) / $dbu}]
+set macro_hgt   [expr {double([$master getHeight]) / $dbu}]
+
+set macro_x $core_left
+set north_y [expr {$core_bottom + floor(($core_top - $core_bottom - $macro_hgt) / $row_y) * $row_y}]
+set south_y [expr {$core_bottom + floor(($north_y - $core_bottom - $macro_row_height - $macro_hgt) / $row_y) * $row_y}]
+
+foreach name $buffers y [list $north_y $south_y] orient {R0 MX} {
+  place_macro -macro_name $name -location [list $macro_x $y] -orientation $orient -exact
+}
+
+foreach name $buffers {
+  odb::dbBox_create [$block findInst $name] $halo $halo $halo $halo
+}
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+# Input link and clock on the west edge, output link on the east edge
+foreach {side centre x} [list west $west_pin_centre 0.40 east $east_pin_centre [expr {$die_width - 0.40}]] {
+  set names [ports_in_order [dict get $pin_groups $side]]
+  set y [on_grid [expr {$centre - ([llength $names] - 1) * $side_pin_pitch / 2}] 0 0.42]
+  foreach name $names {
+    place_pin -pin_name $name -layer Metal3 -location [list $x $y] -pin_size {0.80 0.20} \
+      -force_to_die_boundary
+    set y [expr {$y + $side_pin_pitch}]
+  }
+}
+
+# Scan pins on the south edge, at the corridor's west end
+set x [on_grid $west_width 0 0.48]
+foreach name [ports_in_order [dict get $pin_groups south]] {
+  place_pin -pin_name $name -layer Metal2 -location [list $x 0.40] -pin_size {0.20 0.80} \
+    -force_to_die_boundary
+  set x [expr {$x + $south_pin_pitch}]
+}
