@@ -76,8 +76,7 @@
   "flow": {
     "config": "flow.mk",
     "sdc": [
-      "constraints/hop_estimator_func.sdc",
-      "constraints/hop_estimator_shift.sdc"
+      "constraints/hop_estimator_func.sdc"
     ]
   },
   "goal": {

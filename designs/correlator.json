@@ -75,8 +75,7 @@
   "flow": {
     "config": "flow.mk",
     "sdc": [
-      "constraints/correlator_func.sdc",
-      "constraints/correlator_shift.sdc"
+      "constraints/correlator_func.sdc"
     ]
   },
   "goal": {

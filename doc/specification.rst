@@ -343,12 +343,14 @@ The budget is given below.
    partition address register, SRAM read, readout reg    3        4
    top capture register, compare stages, neighbours      4        8 (address 0), 519 (address 511)
    adjacent-bin rereads (two, at different addresses)    6        525
-   two dividers in parallel, 16-bit quotient             17       542
-   delay loop and frequency tracker updates              4        546
-   correction word and output register                   2        548
+   denominator sums in two steps                         1        526
+   two dividers in parallel, 16-bit quotient and sign    18       544
+   delay loop and frequency tracker updates              4        548
+   correction word and output register                   2        550
    ====================================================  =======  =============
 
-The margin is 13 cycles. The RTL asserts the bound.
+The margin is 11 cycles. The RTL asserts the bound, and the bench measures 550
+cycles in its workload run.
 
 4. Memories
 ===========
@@ -500,6 +502,16 @@ budgets are given below.
 9. Sizes
 ========
 
-The top has about 13,000 cells of its own, the partition about 18,000 at
-LANES = 4, and the whole about 85,000 with ten SRAMs. Cells are counted at the
-first synthesis, and the estimate is then corrected.
+The sizes below are the logic cells of the first synthesis, without buffers and
+ties, at LANES = 4. LANES = 4 lies nearer the partition's estimate of 18,000
+cells than LANES = 8, which adds about a third to the partition.
+
+.. table:: Sizes at the first synthesis
+
+   ===============  ===========  ======  =========  ===============
+   level            logic cells  flops   SRAMs      first estimate
+   ===============  ===========  ======  =========  ===============
+   correlator       21,599       2,169   2          18,000
+   hop_estimator    19,181       3,071   2          13,000
+   whole block      105,577      11,747  10         85,000
+   ===============  ===========  ======  =========  ===============

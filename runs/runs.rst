@@ -1,0 +1,25 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst: table of flow runs
+.. ----------------------------------------------------------------------------
+
+=========
+Flow runs
+=========
+
+Each run that decided something is listed below, newest last, with the stage it
+reached and its figures at the slow corner (5% derates, 0.26 ns setup
+uncertainty). Clocks are ideal before the clock tree. Hold is before repair
+where no tree is built. Overflow is that of global routing, and the DRC count
+that of the detailed router. A dash marks a figure that the stage does not give.
+
+.. table:: Runs
+
+   ====  ==============  ==========  ========  ========  ========  ========  =====  ==============================
+   run   level           stage       WNS (ns)  TNS (ns)  hold (ns) overflow  DRC    area
+   ====  ==============  ==========  ========  ========  ========  ========  =====  ==============================
+   01    both            synthesis   -         -         -         -         -      correlator 21,599 logic cells,
+                                                                                    hop_estimator 19,181
+   02    hop_estimator   synthesis   -         -         -         -         -      restoring divider 38 cells deep
+   03    correlator      placement   +0.423    0.000     -0.040    -         -      48.5% of 780 x 1350 um
+   04    hop_estimator   placement   +0.137    0.000     +0.077    -         -      3,750 x 1,500 um
+   ====  ==============  ==========  ========  ========  ========  ========  =====  ==============================
