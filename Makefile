@@ -12,7 +12,7 @@ THREADS ?= 4
 SIGNOFF  = signoff run -j $(THREADS)
 LEVELS   = correlator hop_estimator
 
-.PHONY: test test-function test-partition-flow test-early cases \
+.PHONY: test test-function test-partition-flow test-early cases checks \
         synth place views signoff clean
 
 # -----------------------------------------------------------------------------
@@ -34,6 +34,13 @@ test-early:
 	$(MAKE) -f flow.mk LEVEL=hop_estimator synth
 	$(SIGNOFF) signoff/correlator.toml --early build/correlator/4_place.odb
 	$(SIGNOFF) signoff/hop_estimator.toml --early build/hop_estimator/1_synth.v
+
+# -----------------------------------------------------------------------------
+# Own checks beside sign-off
+# -----------------------------------------------------------------------------
+include checks.mk
+
+checks: flat-timing scan-shift reset-xsim targets
 
 # -----------------------------------------------------------------------------
 # Generated test cases

@@ -1,0 +1,112 @@
+# -----------------------------------------------------------------------------
+# checks.mk: the project's own checks beside sign-off
+# -----------------------------------------------------------------------------
+SHELL := /bin/bash
+
+export PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR    := /tmp
+
+PYTHON      ?= /usr/bin/python3
+CHECKS_DIR  := build/checks
+CHECK_STAGE ?= final
+
+STA          = sta -no_init -no_splash -exit
+OPENROAD_RUN = openroad -no_init -no_splash -exit
+
+.PHONY: flat-timing scan-shift reset-xsim targets
+
+# -----------------------------------------------------------------------------
+# Views by stage
+# -----------------------------------------------------------------------------
+# The final stage reads the flow's netlists and extracted parasitics, one
+# set for both corners as the flow writes them. The placed stage writes a
+# netlist and placement-estimated parasitics from each 4_place.odb and
+# times with ideal clocks, since no tree exists yet. The netlist is
+# written last, so that it stands only for a whole run.
+ifeq ($(CHECK_STAGE),place)
+check_netlist = $(CHECKS_DIR)/place/$(1).v
+check_spef    = $(CHECKS_DIR)/place/$(1).spef
+CHECK_CLOCKS  = ideal
+CHECK_VIEWS   = $(foreach level,correlator hop_estimator,$(call check_netlist,$(level)))
+else ifeq ($(CHECK_STAGE),final)
+check_netlist = build/$(1)/6_final.v
+check_spef    = build/$(1)/6_final.spef
+CHECK_CLOCKS  = propagated
+CHECK_VIEWS   =
+else
+$(error CHECK_STAGE is final or place, not $(CHECK_STAGE))
+endif
+
+define place_views_tcl
+read_db build/$(1)/4_place.odb
+read_liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach lib [glob $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x*_c2_bm_bist_slow_1p08V_125C.lib] {
+  read_liberty $$lib
+}
+if {[file exists build/correlator/views/correlator_slow.lib] && "$(1)" ne "correlator"} {
+  read_liberty build/correlator/views/correlator_slow.lib
+}
+source $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+estimate_parasitics -placement -spef_file $(CHECKS_DIR)/place/$(1).spef
+write_verilog $(CHECKS_DIR)/place/$(1).v
+endef
+
+$(CHECKS_DIR)/place/%.v: build/%/4_place.odb
+	$(shell mkdir -p $(@D))$(file >$(@D)/$*_views.tcl,$(call place_views_tcl,$*))
+	$(OPENROAD_RUN) $(@D)/$*_views.tcl > $(@D)/$*_views.log 2>&1 || { tail -20 $(@D)/$*_views.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Flat timing
+# -----------------------------------------------------------------------------
+# Four sessions, one for each mode and corner, side by side.
+FLAT_RUNS       = func:slow func:fast shift:slow shift:fast
+FLAT_TIMING_DIR ?= $(CHECKS_DIR)/flat_timing
+
+flat-timing: $(CHECK_VIEWS)
+	@mkdir -p $(FLAT_TIMING_DIR)
+	@pids=(); \
+	for run in $(FLAT_RUNS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_STAGE=$(CHECK_STAGE) FLAT_CLOCKS=$(CHECK_CLOCKS) \
+	  FLAT_TOP_NETLIST=$(call check_netlist,hop_estimator) FLAT_PARTITION_NETLIST=$(call check_netlist,correlator) \
+	  FLAT_TOP_SPEF=$(call check_spef,hop_estimator) FLAT_PARTITION_SPEF=$(call check_spef,correlator) \
+	  FLAT_OUT=$(FLAT_TIMING_DIR) \
+	    $(STA) scripts/flat_timing.tcl > $(FLAT_TIMING_DIR)/$${mode}_$$corner.log 2>&1 & \
+	  pids+=($$!); \
+	done; \
+	status=0; \
+	for pid in "$${pids[@]}"; do wait $$pid || status=1; done; \
+	for run in $(FLAT_RUNS); do \
+	  log=$(FLAT_TIMING_DIR)/$${run/:/_}.log; \
+	  grep -E '^(flat |FLAT TIMING FAIL)' $$log || { echo "$$log:"; tail -3 $$log; status=1; }; \
+	done; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Scan shift
+# -----------------------------------------------------------------------------
+scan-shift: $(CHECK_VIEWS)
+	@status=0; \
+	$(PYTHON) scripts/scan_shift_sim.py correlator --netlist $(call check_netlist,correlator) || status=1; \
+	$(PYTHON) scripts/scan_shift_sim.py hop_estimator --netlist $(call check_netlist,hop_estimator) \
+	  --partition-netlist $(call check_netlist,correlator) || status=1; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Reset in four states
+# -----------------------------------------------------------------------------
+# The RTL, then the netlists of the stage.
+reset-xsim: $(CHECK_VIEWS)
+	@status=0; \
+	$(PYTHON) scripts/reset_xsim.py || status=1; \
+	$(PYTHON) scripts/reset_xsim.py --netlist $(call check_netlist,hop_estimator) \
+	  --partition-netlist $(call check_netlist,correlator) --work $(CHECKS_DIR)/reset_xsim_$(CHECK_STAGE) || status=1; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Targets
+# -----------------------------------------------------------------------------
+# Reads the clock and boundary reports of flat-timing, which runs first.
+targets:
+	$(PYTHON) scripts/check_targets.py --stage $(CHECK_STAGE) --reports $(FLAT_TIMING_DIR)
