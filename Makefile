@@ -56,9 +56,25 @@ synth:
 	$(MAKE) -f flow.mk LEVEL=hop_estimator synth
 
 place:
-	$(MAKE) -f flow.mk LEVEL=correlator place
-	$(MAKE) -f flow.mk LEVEL=correlator abstract
+	$(MAKE) -f flow.mk LEVEL=correlator place abstract
 	$(MAKE) -f flow.mk LEVEL=hop_estimator place
+
+# Both levels to GDS, the partition first, since the top is built on its views
+views:
+	$(MAKE) -f flow.mk LEVEL=correlator gds abstract
+	$(MAKE) -f flow.mk LEVEL=hop_estimator gds abstract
+
+# -----------------------------------------------------------------------------
+# Sign-off of every level, then the own checks
+# -----------------------------------------------------------------------------
+# A failing check does not stop the others: the run's verdicts are collected
+# and the target fails at the end if any did.
+signoff: views
+	status=0; \
+	$(SIGNOFF) signoff/correlator.toml || status=1; \
+	$(SIGNOFF) signoff/hop_estimator.toml || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS) signoff)

@@ -2,9 +2,9 @@
 .. design_review.rst: review findings, fixes and covering tests
 .. ----------------------------------------------------------------------------
 
-=======================
+======================
 Design review findings
-=======================
+======================
 
 1. Findings
 ===========

@@ -2,9 +2,9 @@
 .. integration.rst: notes for chip integration
 .. ----------------------------------------------------------------------------
 
-=============================
+==============================
 Bensheim-TDE integration notes
-=============================
+==============================
 
 1. Block
 ========

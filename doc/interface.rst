@@ -2,9 +2,9 @@
 .. interface.rst: ports, registers and word formats
 .. ----------------------------------------------------------------------------
 
-==============================
+======================
 Bensheim-TDE interface
-==============================
+======================
 
 1. Top-level ports
 ==================
@@ -142,7 +142,7 @@ DWELL_LENGTH is range-checked on the whole 16-bit value. A write to COMMIT
 does not withdraw a pending commit, and an ignored write does not either.
 
 5. Output word
-=============
+==============
 
 5.1 Correction word
 -------------------

@@ -2,9 +2,9 @@
 .. specification.rst: hop-timing and Doppler estimator specification
 .. ----------------------------------------------------------------------------
 
-=================================================
+=============================================
 Bensheim-TDE hop-timing and Doppler estimator
-=================================================
+=============================================
 
 1. Design
 =========
@@ -301,12 +301,12 @@ shift).
 
 .. table:: Hop time by lane count
 
-   =======  ==============  ====================  ==================  ======================
-   LANES    passes per hop  hop cycles            lanes per partition accumulator SRAM cycles
-   =======  ==============  ====================  ==================  ======================
-   4        32              32 x 133 + 16 = 4,272 16                  32 of 133 per pass
-   8        16              16 x 137 + 16 = 2,208 32                  64 of 137 per pass
-   =======  ==============  ====================  ==================  ======================
+   =====  ==============  =====================  ===================  =======================
+   LANES  passes per hop  hop cycles             lanes per partition  accumulator SRAM cycles
+   =====  ==============  =====================  ===================  =======================
+   4      32              32 x 133 + 16 = 4,272  16                   32 of 133 per pass
+   8      16              16 x 137 + 16 = 2,208  32                   64 of 137 per pass
+   =====  ==============  =====================  ===================  =======================
 
 The throughput target is one hop in at most 4,600 cycles. LANES = 2 would need
 about 8,400 cycles, so the lane count is 4 or 8, whichever brings the partition
@@ -438,9 +438,58 @@ lockup latch sits where a chain leaves one clock tree for the other.
 6. Floorplan
 ============
 
-The top outline is a 2.5:1 rectangle, long side west to east, of about
-3,750 x 1,500 um in the first estimate. It is fixed at RTL freeze from the
-partition outline.
+6.1 Partition outline
+---------------------
+
+The partition's outline is 780 x 1,350 um, fixed at RTL freeze for 52%
+utilization. The core lies 4.8 um inside the die on every side. The outline
+follows from the cells and SRAMs after the clock tree and hold repair, as
+derived below.
+
+.. table:: Partition outline derivation
+
+   =====================================================  ==================
+   quantity                                               value
+   =====================================================  ==================
+   cells and SRAMs after the tree and hold repair         534,275 um2
+   of which the two SRAMs                                 159,440 um2
+   target utilization                                     52%
+   core area needed                                       1,027,452 um2
+   core at 780 x 1,350 um (770.4 x 1,340.4 um)            1,032,644 um2
+   utilization reached                                    51.7%
+   =====================================================  ==================
+
+The width of 780 um leaves 20 um channels at the 800 um pitch of the top's
+placements. Its two SRAMs stand unturned in the northern half, one in R0 above
+one in MX, so that both pin edges face a west-to-east row between them that
+holds the accumulator pipeline and readout registers. The lane array sits
+below, and the derotators and port registers lie along the south edge, where
+every partition pin is placed. Turning the macros would run their Metal4 supply
+stripes parallel to the Metal5 straps, which could then not reach them.
+
+6.2 Top outline
+---------------
+
+The top outline is a 2.5:1 rectangle, long side west to east, that follows from
+the partition's outline.
+
+.. table:: Top outline derivation
+
+   ===========================================  ===========
+   quantity                                     value (um)
+   ===========================================  ===========
+   west region                                  280
+   four partitions                              4 x 780
+   three channels                               3 x 20
+   gap to the east region                       40
+   east region                                  250
+   width                                        3,750
+   height, width / 2.5                          1,500
+   corridor, y                                  0 to 130
+   partitions, y                                130 to 1,480
+   ===========================================  ===========
+
+The die area of the top is 5.625 mm2. Its regions are given below.
 
 .. table:: Top regions
 
@@ -450,21 +499,13 @@ partition outline.
    west         0 to 280           full height     in_*, clk and rst_n pins, sample buffer SRAMs,
                                                    input link, configuration, pass sequencer,
                                                    broadcast launch registers
-   corridor     280 to 3,500       20 to 130       broadcast and readout buses, clock trunk,
+   corridor     280 to 3,460       0 to 130        broadcast and readout buses, clock trunk,
                                                    reset and scan links
    partitions   280 + 800 i        130 to 1,480    correlator_0 to correlator_3, R0, 20 um
                                                    channels
    east         3,500 to 3,750     full height     readout capture, search, discriminators,
                                                    loops, output link, out_* pins
    ===========  =================  ==============  ==============================================
-
-Each partition is about 780 x 1,350 um in the first estimate. Its two SRAMs
-stand unturned in its northern half, one in R0 above one in MX, so that both pin
-edges face a west-to-east row between them that holds the accumulator pipeline
-and readout registers. The lane array sits below, and the derotators and port
-registers lie along the south edge, where every partition pin is placed.
-Turning the macros would run their Metal4 supply stripes parallel to the Metal5
-straps, which could then not reach them.
 
 7. Power grid
 =============

@@ -2,9 +2,9 @@
 .. 01_trial_synthesis.rst: first synthesis and the lane count
 .. ----------------------------------------------------------------------------
 
-================================
+=================================
 Run 01: trial synthesis and LANES
-================================
+=================================
 
 The first synthesis of both levels at full size, with every SRAM a kit macro,
 counted logic cells without buffers and ties (flow/synth.tcl, report

@@ -2,9 +2,9 @@
 .. 02_top_divider.rst: divider and denominator paths at the top
 .. ----------------------------------------------------------------------------
 
-=========================================
+===========================================
 Run 02: divider and denominators at the top
-=========================================
+===========================================
 
 The first timing of the synthesized top (OpenSTA at the slow corner, 5%
 derates, 0.26 ns uncertainty, no wires) showed two paths that could not close

@@ -14,12 +14,11 @@ that of the detailed router. A dash marks a figure that the stage does not give.
 
 .. table:: Runs
 
-   ====  ==============  ==========  ========  ========  ========  ========  =====  ==============================
-   run   level           stage       WNS (ns)  TNS (ns)  hold (ns) overflow  DRC    area
-   ====  ==============  ==========  ========  ========  ========  ========  =====  ==============================
-   01    both            synthesis   -         -         -         -         -      correlator 21,599 logic cells,
-                                                                                    hop_estimator 19,181
-   02    hop_estimator   synthesis   -         -         -         -         -      restoring divider 38 cells deep
-   03    correlator      placement   +0.423    0.000     -0.040    -         -      48.5% of 780 x 1350 um
-   04    hop_estimator   placement   +0.137    0.000     +0.077    -         -      3,750 x 1,500 um
-   ====  ==============  ==========  ========  ========  ========  ========  =====  ==============================
+   ===  =============  =========  ========  ========  =========  ========  ===  ===================================
+   run  level          stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  area
+   ===  =============  =========  ========  ========  =========  ========  ===  ===================================
+   01   both           synthesis  -         -         -          -         -    21,599 and 19,181 logic cells
+   02   hop_estimator  synthesis  -         -         -          -         -    divider 38 cells deep, replaced
+   03   correlator     placement  +0.423    0.000     -0.040     -         -    48.5% of 780 x 1,350 um
+   04   hop_estimator  placement  +0.137    0.000     +0.077     -         -    3,750 x 1,500 um
+   ===  =============  =========  ========  ========  =========  ========  ===  ===================================
