@@ -252,6 +252,7 @@ shift. A partition's reset values equal the top's.
 -----------
 
 A request on the pins in cycle c (readout_enable high, with readout_bank and
-readout_address) is answered on the pins in cycle c + 3, with readout_valid high
-and readout_data holding the accumulator. readout_valid is low in every other
+readout_address) is answered on the pins in cycle c + 4, with readout_valid high
+and readout_data holding the accumulator. The read is captured beside the SRAMs
+and then sent from the output register at the pins. readout_valid is low in every other
 cycle, and readout_data is then not specified.

@@ -340,17 +340,17 @@ The budget is given below.
    step                                                  cycles   ends at cycle
    ====================================================  =======  =============
    readout address issued (east register of the search)  1        1
-   partition address register, SRAM read, readout reg    3        4
-   top capture register, compare stages, neighbours      4        8 (address 0), 519 (address 511)
-   adjacent-bin rereads (two, at different addresses)    6        525
-   denominator sums in two steps                         1        526
-   two dividers in parallel, 16-bit quotient and sign    18       544
-   delay loop and frequency tracker updates              4        548
-   correction word and output register                   2        550
+   partition address register, SRAM, capture, readout    4        5
+   top capture register, compare stages, neighbours      4        9 (address 0), 520 (address 511)
+   adjacent-bin rereads (two, at different addresses)    6        526
+   denominator sums in two steps                         1        527
+   two dividers in parallel, 16-bit quotient and sign    18       545
+   delay loop and frequency tracker updates              4        549
+   correction word and output register                   2        551
    ====================================================  =======  =============
 
-The margin is 11 cycles. The RTL asserts the bound, and the bench measures 550
-cycles in its workload run.
+The margin is 10 cycles. The RTL asserts the bound. The bench's workload run
+measures 552 cycles, one more than the table, which stays within the limit.
 
 4. Memories
 ===========

@@ -192,26 +192,48 @@ module accumulator_pipeline
     end
   end
 
-  // Readout register
-  logic readout_pending;
-  logic readout_select;
-  logic readout_clk;
+  // Readout capture beside the macros, then the output register at the pins
+  // The SRAM's 6.7 ns clock-to-output leaves no time for the wire to the
+  // south edge, so the read is captured here and sent on a cycle later.
+  logic        readout_pending;
+  logic        readout_select;
+  logic        readout_captured;
+  logic        capture_clk;
+  logic        readout_clk;
+  logic [31:0] readout_capture;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      readout_pending <= 1'b0;
-      readout_select  <= 1'b0;
-      readout_valid   <= 1'b0;
+      readout_pending  <= 1'b0;
+      readout_select   <= 1'b0;
+      readout_captured <= 1'b0;
+      readout_valid    <= 1'b0;
     end else begin
-      readout_pending <= readout_enable;
-      readout_select  <= readout_bank;
-      readout_valid   <= readout_pending;
+      readout_pending  <= readout_enable;
+      readout_select   <= readout_bank;
+      readout_captured <= readout_pending;
+      readout_valid    <= readout_captured;
+    end
+  end
+
+  clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (readout_pending),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      readout_capture <= '0;
+    end else begin
+      readout_capture <= readout_select ? read_data[1] : read_data[0];
     end
   end
 
   clock_gate u_readout_gate (
     .clk       (clk),
-    .enable    (readout_pending),
+    .enable    (readout_captured),
     .scan_en   (scan_en),
     .gated_clk (readout_clk)
   );
@@ -220,7 +242,7 @@ module accumulator_pipeline
     if (!reset_n) begin
       readout_data <= '0;
     end else begin
-      readout_data <= readout_select ? read_data[1] : read_data[0];
+      readout_data <= readout_capture;
     end
   end
 

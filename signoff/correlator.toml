@@ -12,6 +12,10 @@ gds   = "build/correlator/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# The top's sample buffer, simulated where the partition is tested in place
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
 # Modes
 [[mode]]
 name = "func"
