@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# flow.mk: synthesis to placement for one level
+# flow.mk: synthesis to GDS for one level
 # -----------------------------------------------------------------------------
 SHELL := /bin/bash
 
@@ -11,6 +11,7 @@ BUILD_DIR       ?= build/$(LEVEL)
 DESIGN_JSON     ?= $(if $(filter hop_estimator,$(LEVEL)),design.json,designs/$(LEVEL).json)
 SDC             ?= constraints/$(LEVEL)_func.sdc
 THREADS         ?= 4
+ROUTE_THREADS   ?= 8
 CLOCK_PERIOD_PS ?= 8700
 
 PARTITION       := correlator
@@ -66,7 +67,8 @@ export TMPDIR          = /tmp
 
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: synth floorplan pdn place abstract partition_views check_floorplan clean_level FORCE
+.PHONY: synth floorplan pdn place cts route final gds picture abstract partition_views \
+  check_floorplan clean_level FORCE
 .DELETE_ON_ERROR:
 
 # Stages run one at a time, each with its own thread count.
@@ -76,7 +78,13 @@ synth:           $(BUILD_DIR)/1_synth.v
 floorplan:       $(BUILD_DIR)/2_floorplan.odb
 pdn:             $(BUILD_DIR)/3_pdn.odb
 place:           $(BUILD_DIR)/4_place.odb $(REPORTS_DIR)/place_timing.rpt
-abstract:        $(BUILD_DIR)/views/$(LEVEL).lef $(foreach corner,slow fast typ,$(BUILD_DIR)/views/$(LEVEL)_$(corner).lib)
+cts:             $(BUILD_DIR)/5_cts.odb
+route:           $(BUILD_DIR)/6_route.odb
+final:           $(BUILD_DIR)/6_final.odb
+gds:             $(BUILD_DIR)/6_final.gds
+picture:         $(BUILD_DIR)/6_final.png
+abstract:        $(BUILD_DIR)/views/$(LEVEL).lef $(foreach corner,slow fast typ,$(BUILD_DIR)/views/$(LEVEL)_$(corner).lib) \
+                 $(BUILD_DIR)/clock_latency_budget.txt
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -149,12 +157,67 @@ $(REPORTS_DIR)/place_timing.rpt: $(BUILD_DIR)/stamps/report
 	$(call run_stage,report,$(OPENROAD) flow/report.tcl)
 
 # -----------------------------------------------------------------------------
+# Clock tree, routing and final database
+# -----------------------------------------------------------------------------
+ROUTE_OPENROAD = openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+ROUTE_SETTINGS = $(STAGE_SETTINGS) $(ROUTE_THREADS) $(REPAIR_SETUP) $(CONGESTION_ITERATIONS) \
+  $(ROUTE_ITERATIONS)
+
+# A run that only has to reach GDS can leave out setup repair, stop global
+# routing's overflow rounds early and cut detailed routing's iterations
+# (64 is the router's default).
+export REPAIR_SETUP          ?= 1
+export CONGESTION_ITERATIONS ?= 30
+export ROUTE_ITERATIONS      ?= 64
+
+$(BUILD_DIR)/stamps/cts: FORCE $(BUILD_DIR)/4_place.odb
+	$(call stamp,$(BUILD_DIR)/4_place.odb flow/cts.tcl $(FLOW_COMMON),$(ROUTE_SETTINGS))
+
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/stamps/cts
+	$(call run_stage,cts,THREADS=$(ROUTE_THREADS) $(ROUTE_OPENROAD) flow/cts.tcl)
+
+$(BUILD_DIR)/stamps/route: FORCE $(BUILD_DIR)/5_cts.odb
+	$(call stamp,$(BUILD_DIR)/5_cts.odb flow/route.tcl $(FLOW_COMMON),$(ROUTE_SETTINGS))
+
+$(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/stamps/route
+	$(call run_stage,route,THREADS=$(ROUTE_THREADS) $(ROUTE_OPENROAD) flow/route.tcl)
+
+$(BUILD_DIR)/stamps/final: FORCE $(BUILD_DIR)/6_route.odb
+	$(call stamp,$(BUILD_DIR)/6_route.odb flow/final.tcl $(FLOW_COMMON),$(ROUTE_SETTINGS))
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/stamps/final
+	$(call run_stage,final,THREADS=$(ROUTE_THREADS) $(ROUTE_OPENROAD) flow/final.tcl)
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+GDS_LEFS  = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)
+GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAMS:%=$(SRAM_DIR)/gds/%.gds) \
+            $(if $(BLOCK_VIEWS),$(PARTITION_DIR)/6_final.gds)
+
+# The SRAMs' bit-cell kit holds these cells empty by design.
+GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(BUILD_DIR)/stamps/gds: FORCE $(BUILD_DIR)/6_final.odb
+	$(call stamp,$(BUILD_DIR)/6_final.def flow/gds.py $(GDS_LEFS) $(GDS_CELLS),$(STAGE_SETTINGS) $(GDS_ALLOW_EMPTY))
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/stamps/gds
+	$(call run_stage,gds,klayout -zz -r flow/gds.py -rd design=$(LEVEL) -rd platform=$(PLATFORM_DIR) \
+	  -rd def_file=$(BUILD_DIR)/6_final.def -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out_file=$@)
+
+$(BUILD_DIR)/6_final.png: $(BUILD_DIR)/6_final.gds flow/picture.py
+	$(call run_stage,picture,klayout -zz -r flow/picture.py -rd gds_file=$< -rd platform=$(PLATFORM_DIR) \
+	  -rd out_file=$@)
+
+# -----------------------------------------------------------------------------
 # Partition views for the top
 # -----------------------------------------------------------------------------
 # One session for each corner, because a view written with several corners
-# loaded takes the slow clock-to-output.
-$(BUILD_DIR)/stamps/abstract: FORCE $(BUILD_DIR)/4_place.odb
-	$(call stamp,$(BUILD_DIR)/4_place.odb flow/abstract.tcl $(FLOW_COMMON) $(MACRO_TYP_LIBS),$(STAGE_SETTINGS))
+# loaded takes the slow clock-to-output. The slow session also writes the
+# partition's clock latency budget.
+$(BUILD_DIR)/stamps/abstract: FORCE $(BUILD_DIR)/6_final.odb
+	$(call stamp,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/abstract.tcl $(FLOW_COMMON) $(MACRO_TYP_LIBS),$(STAGE_SETTINGS))
 
 $(BUILD_DIR)/views/$(LEVEL).lef: $(BUILD_DIR)/stamps/abstract
 	$(call run_stage,abstract_lef,CORNER=slow VIEW=lef $(OPENROAD) flow/abstract.tcl)
@@ -162,9 +225,12 @@ $(BUILD_DIR)/views/$(LEVEL).lef: $(BUILD_DIR)/stamps/abstract
 $(BUILD_DIR)/views/$(LEVEL)_%.lib: $(BUILD_DIR)/stamps/abstract
 	$(call run_stage,abstract_$*,CORNER=$* VIEW=lib $(OPENROAD) flow/abstract.tcl)
 
+$(BUILD_DIR)/clock_latency_budget.txt: $(BUILD_DIR)/views/$(LEVEL)_slow.lib
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+
 partition_views:
 	$(MAKE) -f flow.mk LEVEL=$(PARTITION) BUILD_DIR=$(PARTITION_DIR) DESIGN_JSON=$(PARTITION_JSON) \
-	  SDC=constraints/$(PARTITION)_func.sdc LEVEL_SETTINGS=flow/$(PARTITION).tcl abstract
+	  SDC=constraints/$(PARTITION)_func.sdc LEVEL_SETTINGS=flow/$(PARTITION).tcl abstract gds
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan check

@@ -5,10 +5,10 @@
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# The outline is fixed at RTL freeze: the placed cells and SRAMs, grown by
-# the clock tree and hold repair, fill 52% of the core (specification 6).
+# The outline is fixed at RTL freeze: the cells and SRAMs after the clock
+# tree and hold repair fill 52% of the core (specification 6).
 set die_width           780.00
-set die_height         1300.00
+set die_height         1350.00
 set core_margin           4.80
 
 set min_signal_layer    Metal2
@@ -21,6 +21,7 @@ set macro_south         *u_bank1_ram.u_macro
 set macro_orient        [dict create $macro_north R0 $macro_south MX]
 set macro_row_height     60.00
 set macro_halo           10.00
+set sram_read_registers {u_accumulator.stored_value u_accumulator.readout_capture}
 
 # South-edge pins, west to east, one group for each interface
 set pin_layer           Metal2
@@ -51,3 +52,22 @@ set supply_pitch         75.60
 # -----------------------------------------------------------------------------
 set max_chain_length      1300
 set place_density         0.62
+set place_routability_driven 1
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+set cts_cluster_size         8
+set cts_cluster_diameter    60
+set cts_buffer_distance    100
+set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer     sg13g2_buf_16
+set setup_margin          0.10
+set hold_margin           0.08
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+set route_adjustments   {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set antenna_diode       sg13g2_antennanp
+set fill_cells          {sg13g2_fill_1 sg13g2_fill_2}

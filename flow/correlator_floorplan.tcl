@@ -51,6 +51,62 @@ foreach {pattern y} [list $macro_north $north_y $macro_south $south_y] {
 }
 
 # -----------------------------------------------------------------------------
+# Accumulator row
+# -----------------------------------------------------------------------------
+# The registers that take the SRAM read data must stand beside the macros,
+# since the read leaves only about 1 ns of an 8.70 ns cycle. Each is placed
+# in the row between the banks under its bit's A_DOUT pin and kept there
+# (FIRM), because the placer otherwise pulls the readout
+# capture towards the south pins. An inclusive region did the same job but
+# stopped global placement from converging.
+set south_bank  [dict get $banks $macro_south]
+set row_first_y [expr {$south_y + $macro_hgt + $macro_halo}]
+set row_first   [expr {int(ceil(($row_first_y - $core_bottom) / $row_y))}]
+
+set families {}
+foreach pattern $sram_read_registers {
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(.*?)\\?\[(\d+)\\?\]_reg$} [$inst getName] -> base bit] && [string match $pattern $base]} {
+      set pin [$south_bank findITerm "A_DOUT\[$bit\]"]
+      lassign [$pin getAvgXY] found pin_x pin_y
+      lappend members [list [expr {double($pin_x) / $dbu}] $bit $inst]
+    }
+  }
+  if {[llength $members] == 0} {
+    utl::error FLW 21 "no register matches $pattern"
+  }
+  lappend families [lsort -real -index 0 $members]
+}
+
+# Two rows a family, even and odd bits apart, so that neighbours never meet
+set row_index $row_first
+foreach members $families {
+  foreach parity {0 1} {
+    set y_um   [expr {$core_bottom + $row_index * $row_y}]
+    set orient [expr {$row_index % 2 ? "MX" : "R0"}]
+    set next_x $core_left
+    foreach member $members {
+      lassign $member pin_x bit inst
+      if {$bit % 2 != $parity} {
+        continue
+      }
+      set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+      set x_um  [expr {$core_left + floor(($pin_x - $width / 2 - $core_left) / $site) * $site}]
+      set x_um  [expr {max($x_um, $next_x)}]
+      $inst setOrient $orient
+      $inst setLocation [expr {round($x_um * $dbu)}] [expr {round($y_um * $dbu)}]
+      $inst setPlacementStatus FIRM
+      set next_x [expr {$x_um + $width}]
+    }
+    incr row_index
+  }
+}
+if {$core_bottom + $row_index * $row_y > $north_y - $macro_halo} {
+  utl::error FLW 22 "the SRAM read registers need more rows than lie between the banks"
+}
+
+# -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
 # Every pin sits on the south edge, facing the top's corridor, in interface

@@ -68,3 +68,28 @@ set supply_pitch         75.60
 # -----------------------------------------------------------------------------
 set max_chain_length      1300
 set place_density         0.60
+
+# Routability-driven placement reads each partition as fully blocked, since
+# its abstract covers Metal1 to TopMetal1, and then spreads the east logic
+# along the corridor (paths of 40 ns). Placed without it, the worst path
+# is -0.6 ns.
+set place_routability_driven 0
+set lockup_latch        sg13g2_dllrq_1
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+set cts_cluster_size         8
+set cts_cluster_diameter    60
+set cts_buffer_distance    100
+set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer     sg13g2_buf_16
+set setup_margin          0.10
+set hold_margin           0.08
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+set route_adjustments   {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+set antenna_diode       sg13g2_antennanp
+set fill_cells          {sg13g2_fill_1 sg13g2_fill_2}

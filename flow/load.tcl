@@ -80,3 +80,43 @@ proc check_constraints {report} {
     utl::error FLW 2 "check_setup found problems, see $report"
   }
 }
+
+# -----------------------------------------------------------------------------
+# Reports shared by the stages
+# -----------------------------------------------------------------------------
+# Worst and total slack of setup and hold at each loaded corner
+proc report_stage_timing {report} {
+  set handle [open $report w]
+  puts $handle [format "%-8s %10s %10s %10s %10s" corner setup_wns setup_tns hold_wns hold_tns]
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    set values {}
+    foreach side {max min} {
+      lappend values [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+      lappend values [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    }
+    puts $handle [format "%-8s %10.3f %10.3f %10.3f %10.3f" $corner {*}$values]
+  }
+  close $handle
+  puts [exec cat $report]
+}
+
+# Register clock arrivals at each loaded corner, without derates
+proc report_clock_arrivals {report} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set handle [open $report w]
+  puts $handle [format "%-8s %8s %8s %8s %8s %8s" corner sinks min mean max spread]
+  dict for {corner mean} $means {
+    set times {}
+    dict for {pin corners} $pins {
+      lappend times [dict get $corners $corner]
+    }
+    set low  [sta::time_sta_ui [tcl::mathfunc::min {*}$times]]
+    set high [sta::time_sta_ui [tcl::mathfunc::max {*}$times]]
+    puts $handle [format "%-8s %8d %8.3f %8.3f %8.3f %8.3f" $corner [llength $times] \
+      $low [sta::time_sta_ui $mean] $high [expr {$high - $low}]]
+  }
+  close $handle
+  puts [exec cat $report]
+}
+

@@ -53,3 +53,9 @@ reason = "test_mode passes rst_n around the synchronizers so that scan controls 
 # Power
 [power]
 workload = "test=workload"
+
+# Lockup latches where a top chain enters a partition's clock tree
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches hold scan data for half a cycle where a chain crosses from the top's clock tree to a partition's"

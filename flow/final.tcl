@@ -1,0 +1,63 @@
+# -----------------------------------------------------------------------------
+# final.tcl: final database, netlist, extraction and reports
+# -----------------------------------------------------------------------------
+# Reports hold both scan controls low, as the functional mode of sign-off
+# does.
+set ::clock_tree_built 1
+set ::functional_mode  1
+source [file join [file dirname [info script]] load.tcl]
+
+load_design $results/6_route.odb
+
+# -----------------------------------------------------------------------------
+# Database, DEF and netlist
+# -----------------------------------------------------------------------------
+# Written ahead of extraction, which drops the router's patches.
+write_db  $results/6_final.odb
+write_def $results/6_final.def
+write_verilog -remove_cells $fill_cells $results/6_final.v
+
+# -----------------------------------------------------------------------------
+# Extraction
+# -----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/6_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $results/6_final.spef
+}
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+report_stage_timing $reports/final_timing.rpt
+report_clock_arrivals $reports/final_clock.rpt
+
+# Clock arrivals at the SRAMs and partitions, which the register report
+# leaves out
+set handle [open $reports/final_macro_clock.rpt w]
+puts $handle [format "%-44s %-8s %8s" pin corner arrival]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach name {A_CLK clk} {
+    if {[$inst findITerm $name] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/$name"]
+    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+      dict for {corner time} $corners {
+        puts $handle [format "%-44s %-8s %8.3f" [get_full_name $pin] $corner [sta::time_sta_ui $time]]
+      }
+    }
+  }
+}
+close $handle
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 3 > $reports/final_setup_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 3 > $reports/final_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+check_antennas -report_file $reports/final_antennas.rpt
+report_design_area
