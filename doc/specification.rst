@@ -396,6 +396,13 @@ buffer of its own drives each partition's clk pin.
    skew over the whole domain                         0.55 ns       0.6 ns
    =================================================  ============  ===================================
 
+The partition's latency budget is fixed at 1.36 ns, the mean arrival from its
+clk pin to its registers on the routed partition at the slow corner, measured
+without a driving cell on clk (run 08). The top's tree must deliver the clock to
+each partition's clk pin so that the partition's registers arrive with the
+top's own, and every placement must see the partition within 0.2 ns of that
+budget.
+
 The skew budget is split into 0.15 ns for the top tree to its leaf roots and the
 partition pins, 0.20 ns for the top's leaf trees and 0.20 ns inside a
 partition. Skew and insertion are propagated arrivals without derates, at every
@@ -556,3 +563,12 @@ cells than LANES = 8, which adds about a third to the partition.
    hop_estimator    19,181       3,071   2          13,000
    whole block      105,577      11,747  10         85,000
    ===============  ===========  ======  =========  ===============
+
+10. RTL freeze
+==============
+
+The RTL is frozen from the commit that captures the accumulator read beside the
+SRAMs, the change that the first routed partition called for. The partition's
+outline (780 x 1,350 um) and the top's outline (3,750 x 1,500 um, a die area of
+5.625 mm2) are fixed with it, as section 6 derives. A later RTL change needs a
+reason from a report, a review or a failing test, and is recorded in runs/.

@@ -21,4 +21,9 @@ that of the detailed router. A dash marks a figure that the stage does not give.
    02   hop_estimator  synthesis  -         -         -          -         -    divider 38 cells deep, replaced
    03   correlator     placement  +0.423    0.000     -0.040     -         -    48.5% of 780 x 1,350 um
    04   hop_estimator  placement  +0.137    0.000     +0.077     -         -    3,750 x 1,500 um
+   05   correlator     final      -0.943    -6.470    +0.026     0         0    52%, readout at the pins
+   06   correlator     sign-off   -1.154    -         +0.013     0         0    DRC, LVS and IR passed
+   07   correlator     tree       +0.724    0.000     +0.072     -         -    SRAM read registers FIRM
+   08   correlator     final      +0.736    0.000     +0.035     0         0    53%, 540,106 um2
+   09   hop_estimator  global rt  -2.988    -102.8    -1.503     17,505    -    5.625 mm2, no detailed route
    ===  =============  =========  ========  ========  =========  ========  ===  ===================================
