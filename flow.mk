@@ -143,7 +143,7 @@ $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/stamps/pdn
 	$(call run_stage,pdn,$(OPENROAD) flow/pdn.tcl)
 
 $(BUILD_DIR)/stamps/place: FORCE $(BUILD_DIR)/3_pdn.odb
-	$(call stamp,$(BUILD_DIR)/3_pdn.odb flow/place.tcl $(FLOW_COMMON),$(STAGE_SETTINGS))
+	$(call stamp,$(BUILD_DIR)/3_pdn.odb flow/place.tcl $(FLOW_COMMON) $(if $(BLOCK_VIEWS),flow/fences.tcl),$(STAGE_SETTINGS))
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/stamps/place
 	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
@@ -170,8 +170,13 @@ export REPAIR_SETUP          ?= 1
 export CONGESTION_ITERATIONS ?= 30
 export ROUTE_ITERATIONS      ?= 64
 
+# The top's clock plan pads its partition branches to the partition's
+# latency budget.
+export PARTITION_LATENCY_FILE = $(PARTITION_DIR)/clock_latency_budget.txt
+CTS_INPUTS = flow/cts.tcl $(FLOW_COMMON) $(if $(BLOCK_VIEWS),flow/clock_plan.tcl $(PARTITION_LATENCY_FILE))
+
 $(BUILD_DIR)/stamps/cts: FORCE $(BUILD_DIR)/4_place.odb
-	$(call stamp,$(BUILD_DIR)/4_place.odb flow/cts.tcl $(FLOW_COMMON),$(ROUTE_SETTINGS))
+	$(call stamp,$(BUILD_DIR)/4_place.odb $(CTS_INPUTS),$(ROUTE_SETTINGS))
 
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/stamps/cts
 	$(call run_stage,cts,THREADS=$(ROUTE_THREADS) $(ROUTE_OPENROAD) flow/cts.tcl)
@@ -228,9 +233,12 @@ $(BUILD_DIR)/views/$(LEVEL)_%.lib: $(BUILD_DIR)/stamps/abstract
 $(BUILD_DIR)/clock_latency_budget.txt: $(BUILD_DIR)/views/$(LEVEL)_slow.lib
 	@test -s $@ || { echo "$@ was not written"; exit 1; }
 
+# The partition is always built with full repair, whatever the top's run
+# leaves out.
 partition_views:
 	$(MAKE) -f flow.mk LEVEL=$(PARTITION) BUILD_DIR=$(PARTITION_DIR) DESIGN_JSON=$(PARTITION_JSON) \
-	  SDC=constraints/$(PARTITION)_func.sdc LEVEL_SETTINGS=flow/$(PARTITION).tcl abstract gds
+	  SDC=constraints/$(PARTITION)_func.sdc LEVEL_SETTINGS=flow/$(PARTITION).tcl \
+	  REPAIR_SETUP=1 CONGESTION_ITERATIONS=30 ROUTE_ITERATIONS=64 abstract gds
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan check

@@ -79,8 +79,12 @@ set_output_delay {*}$outside -min 0.00 $other_outputs
 set reset_sync_pins [get_pins {*reset_sync*.stage1_q_reg/RESET_B *reset_sync*.stage2_q_reg/RESET_B correlator_*/rst_n}]
 
 # The raw reset is asynchronous to clk. Its assertion must reach every
-# synchronizer within one period, and its release is retimed there.
-set_max_delay 8.70 -ignore_clock_latency -from [get_ports rst_n] -to $reset_sync_pins
+# synchronizer within one period, and its release is retimed there. The
+# port's 4.4 ns count from the mean register arrival, like every port
+# budget, so the bound keeps the capture latency as well: with
+# -ignore_clock_latency the launch side kept the mean arrival (4.68 ns in
+# run 09) and the capture side lost it, which no layout can meet.
+set_max_delay 8.70 -from [get_ports rst_n] -to $reset_sync_pins
 # The release is caught by each synchronizer's two stages, so removal is not
 # checked on the raw reset.
 set_false_path -hold -from [get_ports rst_n] -to $reset_sync_pins

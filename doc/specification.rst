@@ -385,6 +385,18 @@ as a buffered trunk along the corridor, and splits into a balanced tree that
 ends at each partition's clk pin and at the top's west and east clusters. A
 buffer of its own drives each partition's clk pin.
 
+In the layout, the trunk is a chain of sg13g2_buf_16 every 500 um from the clk
+pin to the midpoint between the partitions' clk pins. It splits there into six
+branches, one to each partition's clk pin, ending in a dedicated sg13g2_buf_8,
+and one to a tap at the centre of each cluster's clock sinks. The tree builder
+builds only the clusters' trees below the taps and the trees behind the clock
+gates. Each clock gate stands at the centre of its registers, and a gate whose
+registers lie in both clusters has a copy in the east. Each branch is then
+padded with sg13g2_buf_4 until the clusters' mean register latency and each
+partition's clk pin arrival plus the latency budget agree at the slow corner
+(run 13). The lockup latches of the scan chains hang on the partitions'
+branches.
+
 .. table:: Clock budgets at the slow corner
 
    =================================================  ============  ===================================
@@ -478,7 +490,11 @@ stripes parallel to the Metal5 straps, which could then not reach them.
 ---------------
 
 The top outline is a 2.5:1 rectangle, long side west to east, that follows from
-the partition's outline.
+the partition's outline and the area of the east cluster. The east region was
+first 250 um wide, and the placer then needed a density of 0.84 there for the
+search, discriminators and loops (run 10). It is 330 um wide, which brings the
+east cluster to 0.60 and gives the corridor the height that the wider outline
+adds.
 
 .. table:: Top outline derivation
 
@@ -489,14 +505,16 @@ the partition's outline.
    four partitions                              4 x 780
    three channels                               3 x 20
    gap to the east region                       40
-   east region                                  250
-   width                                        3,750
-   height, width / 2.5                          1,500
-   corridor, y                                  0 to 130
-   partitions, y                                130 to 1,480
+   east region                                  330
+   width                                        3,830
+   height, width / 2.5                          1,532
+   corridor, y                                  0 to 160
+   partitions, y                                160 to 1,510
    ===========================================  ===========
 
-The die area of the top is 5.625 mm2. Its regions are given below.
+The die area of the top is 5.868 mm2. Its regions are given below. Global
+placement sees the span between the west and east regions blocked, so that
+the corridor holds only repeaters and the clock trunk.
 
 .. table:: Top regions
 
@@ -506,11 +524,11 @@ The die area of the top is 5.625 mm2. Its regions are given below.
    west         0 to 280           full height     in_*, clk and rst_n pins, sample buffer SRAMs,
                                                    input link, configuration, pass sequencer,
                                                    broadcast launch registers
-   corridor     280 to 3,460       0 to 130        broadcast and readout buses, clock trunk,
+   corridor     280 to 3,460       0 to 160        broadcast and readout buses, clock trunk,
                                                    reset and scan links
-   partitions   280 + 800 i        130 to 1,480    correlator_0 to correlator_3, R0, 20 um
+   partitions   280 + 800 i        160 to 1,510    correlator_0 to correlator_3, R0, 20 um
                                                    channels
-   east         3,500 to 3,750     full height     readout capture, search, discriminators,
+   east         3,500 to 3,830     full height     readout capture, search, discriminators,
                                                    loops, output link, out_* pins
    ===========  =================  ==============  ==============================================
 
@@ -569,6 +587,8 @@ cells than LANES = 8, which adds about a third to the partition.
 
 The RTL is frozen from the commit that captures the accumulator read beside the
 SRAMs, the change that the first routed partition called for. The partition's
-outline (780 x 1,350 um) and the top's outline (3,750 x 1,500 um, a die area of
-5.625 mm2) are fixed with it, as section 6 derives. A later RTL change needs a
-reason from a report, a review or a failing test, and is recorded in runs/.
+outline (780 x 1,350 um) is fixed with it. The top's outline was first fixed at
+3,750 x 1,500 um and widened to 3,830 x 1,532 um (a die area of 5.868 mm2) when
+the east cluster did not fit (run 10), as section 6 derives. A later RTL change
+needs a reason from a report, a review or a failing test, and is recorded in
+runs/.

@@ -12,11 +12,17 @@ report_stage_timing $reports/cts_before.rpt
 # -----------------------------------------------------------------------------
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters
 # take at most 8 sinks and the root is buffered every 100 um.
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance \
-  -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -repair_clock_nets -apply_ndr none
+# A level with a clock plan builds its own trunk and branches, and the
+# tree builder only its leaf trees.
+if {[info exists clock_trunk_y]} {
+  source [file join [file dirname [info script]] clock_plan.tcl]
+} else {
+  clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance \
+    -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -repair_clock_nets -apply_ndr none
+}
 
 # The tree's root and delay buffers can land over a partition, hundreds of
 # microns from the nearest row (the strip above the partitions has none),

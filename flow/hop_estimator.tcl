@@ -13,11 +13,13 @@ set partition_view      [[ord::get_db] findMaster $partition_master]
 set partition_width     [expr {double([$partition_view getWidth]) / $tech_dbu}]
 set partition_height    [expr {double([$partition_view getHeight]) / $tech_dbu}]
 
+# The east cluster's cells needed a density of 0.84 in a 250 um region,
+# so it has 330 um, and the corridor takes the height that this adds.
 set west_width          280.00
-set corridor_top        130.00
+set corridor_top        160.00
 set channel_width        20.00
 set east_gap             40.00
-set east_width          250.00
+set east_width          330.00
 set north_margin         20.00
 
 set die_width  [expr {$west_width + $partition_count * $partition_width +
@@ -67,7 +69,7 @@ set supply_pitch         75.60
 # Placement
 # -----------------------------------------------------------------------------
 set max_chain_length      1300
-set place_density         0.60
+set place_density         0.70
 
 # Routability-driven placement reads each partition as fully blocked, since
 # its abstract covers Metal1 to TopMetal1, and then spreads the east logic
@@ -76,14 +78,36 @@ set place_density         0.60
 set place_routability_driven 0
 set lockup_latch        sg13g2_dllrq_1
 
+# West and east regions (specification 6). Without them the placer spread
+# the search along the corridor, whose Metal3 then overflowed 13,326 times
+# at global route (run 09).
+set fence_regions [dict create \
+  west [list $core_margin $core_margin [expr {$west_width - $macro_halo - 1.0}] \
+          [expr {$corridor_top + $partition_height}]] \
+  east [list [expr {$die_width - $east_width - $east_gap + $macro_halo}] $core_margin \
+          [expr {$die_width - $core_margin}] [expr {$corridor_top + $partition_height}]]]
+
 # -----------------------------------------------------------------------------
 # Clock tree and repair
 # -----------------------------------------------------------------------------
 set cts_cluster_size         8
 set cts_cluster_diameter    60
-set cts_buffer_distance    100
+# Buffers every 100 um gave a register tree of 4.9 ns across the die, every
+# 400 um one of 4.5 ns.
+set cts_buffer_distance    400
 set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer     sg13g2_buf_16
+set cts_extra_arguments {}
+set clock_gate_span      600.00
+# The partitions' trunk and branches (flow/clock_plan.tcl), 40 um above
+# the die's south edge. A stage's delay is mostly the buffer's own (about
+# 0.12 ns at the slow corner), so the buffers stand 500 um apart.
+set clock_trunk_y           40.00
+set clock_spacing          500.00
+set clock_trunk_buffer     sg13g2_buf_16
+set clock_branch_buffer    sg13g2_buf_16
+set clock_partition_buffer sg13g2_buf_8
+set clock_pad_buffer       sg13g2_buf_4
 set setup_margin          0.10
 set hold_margin           0.08
 

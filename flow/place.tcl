@@ -11,9 +11,20 @@ set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.30
 # -----------------------------------------------------------------------------
 # Global placement
 # -----------------------------------------------------------------------------
+# A level with fence settings keeps its clusters in their regions during
+# global placement.
+if {[info exists fence_regions]} {
+  source [file join [file dirname [info script]] fences.tcl]
+  fence_before_placement
+}
+
 set routability [expr {$place_routability_driven ? "-routability_driven" : ""}]
 global_placement -timing_driven {*}$routability -density $place_density \
   -pad_left 1 -pad_right 1
+
+if {[info exists fence_regions]} {
+  fence_after_placement
+}
 
 # -----------------------------------------------------------------------------
 # Scan chains

@@ -55,7 +55,37 @@ foreach inst $partitions {
     }
   }
 }
-if {$guarded} {
+
+# -----------------------------------------------------------------------------
+# SRAM input drivers
+# -----------------------------------------------------------------------------
+# A buffer that drives an SRAM input takes at least eight times the unit
+# drive. The routed address nets came out with 0.14 pF and a slew of
+# 0.62 ns at the SRAM pin where global routing had estimated less than
+# three quarters of the 0.60 ns limit (partition, run 11).
+set strong [[ord::get_db] findMaster sg13g2_buf_8]
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] &&
+          [regexp {^sg13g2_buf_[124]$} [[[$driver getInst] getMaster] getName]]} {
+        [$driver getInst] swapMaster $strong
+        incr upsized
+      }
+    }
+  }
+}
+puts "Upsized $upsized SRAM input drivers"
+
+if {$guarded || $upsized} {
   puts "Inserted $guarded partition edge diodes"
   global_connect
   detailed_placement -max_displacement {2000 1500}
@@ -80,9 +110,12 @@ estimate_parasitics -global_routing
 # setup repair at the tree can unbuffer a net that only looked short. A run
 # without repair leaves this out too: on an overflowed route it had not
 # finished its first pass after ten minutes.
+# The margins cover the gap between the router's estimate and the
+# extraction at the maximum-RC corner, where the SRAM address pins' slew
+# limit bound at 0.70 ns against 0.595 (sign-off run 08).
 if {$::env(REPAIR_SETUP)} {
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin 25 -cap_margin 20
   detailed_placement -max_displacement {2000 1500}
   global_route -end_incremental -congestion_report_file $reports/route_congestion_design.rpt
   estimate_parasitics -global_routing
@@ -96,7 +129,11 @@ set_case_analysis 0 $scan_controls
 report_stage_timing $reports/route_global.rpt
 set setup_missed [expr {$::env(REPAIR_SETUP) && [sta::worst_slack_scene [sta::find_scene slow] max] < 0}]
 unset_case_analysis $scan_controls
-set hold_missed [expr {[sta::worst_slack_cmd min] < 0}]
+# Hold is repaired with 0.05 ns more than the tree's margin, since
+# extraction took 0.09 ns from the SRAM data inputs' hold at the fast
+# corner (partition, run 10).
+set route_hold_margin [expr {$hold_margin + 0.05}]
+set hold_missed [expr {[sta::worst_slack_cmd min] < $route_hold_margin}]
 
 if {$setup_missed || $hold_missed} {
   global_route -start_incremental
@@ -105,7 +142,7 @@ if {$setup_missed || $hold_missed} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
     unset_case_analysis $scan_controls
   }
-  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
+  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 20
   detailed_placement -max_displacement {2000 1500}
   global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
   estimate_parasitics -global_routing
@@ -133,11 +170,15 @@ set route_arguments [list -output_drc $reports/route_drc.rpt -output_maze $resul
 detailed_route {*}$route_arguments
 
 # A long net that the router detours can break the ratio again. The fill
-# is lifted for one more round of diodes, then put back. A run without
-# repair only reports them.
-if {[check_antennas -report_file $reports/route_antennas_first.rpt] && $::env(REPAIR_SETUP)} {
+# is lifted for another round of diodes, then put back, up to three rounds
+# (one round left net1883 of the partition at 234.79 in run 08). A run
+# without repair only reports them.
+set antenna_round 0
+while {[check_antennas -report_file $reports/route_antennas_round$antenna_round.rpt] &&
+       $::env(REPAIR_SETUP) && $antenna_round < 3} {
+  incr antenna_round
   remove_fillers
-  repair_antennas $antenna_diode -iterations 5 -ratio_margin 10
+  repair_antennas $antenna_diode -iterations 5 -ratio_margin [expr {10 + 10 * $antenna_round}]
   filler_placement $fill_cells
   detailed_route {*}$route_arguments
 }

@@ -26,4 +26,9 @@ that of the detailed router. A dash marks a figure that the stage does not give.
    07   correlator     tree       +0.724    0.000     +0.072     -         -    SRAM read registers FIRM
    08   correlator     final      +0.736    0.000     +0.035     0         0    53%, 540,106 um2
    09   hop_estimator  global rt  -2.988    -102.8    -1.503     17,505    -    5.625 mm2, no detailed route
+   10   hop_estimator  placement  -1.921    -1848.3   -0.225     -         -    5.868 mm2, corridor blocked
+   10   correlator     final      +0.725    0.000     -0.021     0         0    antenna rounds, SRAM hold miss
+   11   correlator     final      +0.685    0.000     +0.046     0         0    SRAM address slew 0.62 ns
+   12   correlator     sign-off   +0.392    -         -0.022     0         0    DRC, LVS passed, 52.9%
+   13   hop_estimator  final      -0.176    -0.286    +0.070     0         0    420,973 um2 of cells
    ===  =============  =========  ========  ========  =========  ========  ===  ===================================
