@@ -40,6 +40,7 @@ test-early:
 # -----------------------------------------------------------------------------
 include checks.mk
 
+# Run with -k, so that one failing check does not hide the others
 checks: flat-timing scan-shift reset-xsim targets
 
 # -----------------------------------------------------------------------------
@@ -73,7 +74,7 @@ signoff: views
 	status=0; \
 	$(SIGNOFF) signoff/correlator.toml || status=1; \
 	$(SIGNOFF) signoff/hop_estimator.toml || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) -k --no-print-directory checks || status=1; \
 	exit $$status
 
 clean:

@@ -67,7 +67,7 @@ export TMPDIR          = /tmp
 
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: synth floorplan pdn place cts route final gds picture abstract partition_views \
+.PHONY: synth floorplan pdn place cts route eco final gds picture abstract partition_views \
   check_floorplan clean_level FORCE
 .DELETE_ON_ERROR:
 
@@ -80,6 +80,7 @@ pdn:             $(BUILD_DIR)/3_pdn.odb
 place:           $(BUILD_DIR)/4_place.odb $(REPORTS_DIR)/place_timing.rpt
 cts:             $(BUILD_DIR)/5_cts.odb
 route:           $(BUILD_DIR)/6_route.odb
+eco:             $(BUILD_DIR)/6_eco.odb
 final:           $(BUILD_DIR)/6_final.odb
 gds:             $(BUILD_DIR)/6_final.gds
 picture:         $(BUILD_DIR)/6_final.png
@@ -187,8 +188,17 @@ $(BUILD_DIR)/stamps/route: FORCE $(BUILD_DIR)/5_cts.odb
 $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/stamps/route
 	$(call run_stage,route,THREADS=$(ROUTE_THREADS) $(ROUTE_OPENROAD) flow/route.tcl)
 
-$(BUILD_DIR)/stamps/final: FORCE $(BUILD_DIR)/6_route.odb
-	$(call stamp,$(BUILD_DIR)/6_route.odb flow/final.tcl $(FLOW_COMMON),$(ROUTE_SETTINGS))
+# Hold repair on extracted parasitics, with the extraction in a session of
+# its own
+$(BUILD_DIR)/stamps/eco: FORCE $(BUILD_DIR)/6_route.odb
+	$(call stamp,$(BUILD_DIR)/6_route.odb flow/eco.tcl $(FLOW_COMMON),$(ROUTE_SETTINGS))
+
+$(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/stamps/eco
+	$(call run_stage,eco_extract,ECO_STEP=extract $(ROUTE_OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco,THREADS=$(ROUTE_THREADS) ECO_STEP=repair $(ROUTE_OPENROAD) flow/eco.tcl)
+
+$(BUILD_DIR)/stamps/final: FORCE $(BUILD_DIR)/6_eco.odb
+	$(call stamp,$(BUILD_DIR)/6_eco.odb flow/final.tcl $(FLOW_COMMON),$(ROUTE_SETTINGS))
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/stamps/final
 	$(call run_stage,final,THREADS=$(ROUTE_THREADS) $(ROUTE_OPENROAD) flow/final.tcl)

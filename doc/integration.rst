@@ -18,8 +18,8 @@ specification.
 2. Placement at the chip level
 ==============================
 
-The input link, clk and rst_n are on the west edge, so that the channelizer can
-abut the block. The output link is on the east edge and crosses the die to the
+The block is 3,830 x 1,532 um (5.868 mm2). The input link, clk and rst_n are
+on the west edge, so that the channelizer can abut the block. The output link is on the east edge and crosses the die to the
 dehop NCO. Scan ports are on the south edge. The block uses routing layers up to
 TopMetal2, and its supply straps on TopMetal2 are the supply pins (VDD, VSS).
 
@@ -27,8 +27,9 @@ TopMetal2, and its supply straps on TopMetal2 are the supply pins (VDD, VSS).
 =========================
 
 The block's constraints assume the outside delays below, counted from the mean
-clock arrival at the block's registers. Drivers and loads are those of the
-sign-off configuration.
+clock arrival at the block's registers, which is 2.29 ns after the clk pin at
+the slow corner and 1.02 ns at the fast corner (run 14). Drivers and loads are
+those of the sign-off configuration.
 
 .. table:: Boundary budgets
 

@@ -43,7 +43,8 @@ proc clock_buffer {name master x y input} {
   set inst   [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {[um $x] - [$master getWidth] / 2}] [expr {[um $y] - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  # A net named like an instance is lost in the SPEF's name map
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output

@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 set ::functional_mode  1
 source [file join [file dirname [info script]] load.tcl]
 
-load_design $results/6_route.odb
+load_design $results/6_eco.odb
 
 # -----------------------------------------------------------------------------
 # Database, DEF and netlist

@@ -92,9 +92,7 @@ set fence_regions [dict create \
 # -----------------------------------------------------------------------------
 set cts_cluster_size         8
 set cts_cluster_diameter    60
-# Buffers every 100 um gave a register tree of 4.9 ns across the die, every
-# 400 um one of 4.5 ns.
-set cts_buffer_distance    400
+set cts_buffer_distance    100
 set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer     sg13g2_buf_16
 set cts_extra_arguments {}

@@ -249,15 +249,17 @@ module accumulator_pipeline
   // Protocol checks
   // The top releases sample banks and starts the search from the package's
   // offset, counted from the pass start on the pins to the pass's last write.
+  // The checks hold only out of reset, since registers without a reset
+  // start at random values in the gate-level runs.
   /* verilator lint_off TICKCOUNT */
   always_ff @(posedge clk) begin
-    if (last_write) begin
+    if (reset_n && last_write) begin
       last_write_offset: assert ($past(pass_start, LAST_WRITE_OFFSET - 1));
     end
-    if (pass_start) begin
+    if (reset_n && pass_start) begin
       pass_on_lane_boundary: assert (pass_index[LANE_BITS-1:0] == '0);
     end
-    if (drain_start) begin
+    if (reset_n && drain_start) begin
       drain_after_drain: assert (!drain_active);
     end
   end

@@ -31,4 +31,7 @@ that of the detailed router. A dash marks a figure that the stage does not give.
    11   correlator     final      +0.685    0.000     +0.046     0         0    SRAM address slew 0.62 ns
    12   correlator     sign-off   +0.392    -         -0.022     0         0    DRC, LVS passed, 52.9%
    13   hop_estimator  final      -0.176    -0.286    +0.070     0         0    420,973 um2 of cells
+   14   hop_estimator  sign-off   -0.738    -         +0.069     0         -    no DRC, name clash
+   15   correlator     sign-off   +0.440    -         +0.015     0         0    SIGNOFF PASS, 52.7%
+   16   hop_estimator  sign-off   -1.549    -         +0.089     0         -    no DRC, 429,273 um2
    ===  =============  =========  ========  ========  =========  ========  ===  ===================================

@@ -105,10 +105,32 @@ read_spef $top_spef
 foreach instance $instances {
   read_spef -path $instance $partition_spef
 }
-set annotation [capture { report_parasitic_annotation }]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated != 0} {
-  stop "nets without parasitics: [string trim $annotation]"
+# A driver whose net has no load (the tree builder's dummy loads, a dead
+# repair buffer) has no wire to extract, so only loaded nets count.
+set annotation [capture { report_parasitic_annotation -report_unannotated }]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  stop "no parasitic annotation report: [string trim $annotation]"
 }
+set missing {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    stop "unannotated driver $name is no pin"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend missing $name
+  }
+}
+if {[llength $missing]} {
+  stop "[llength $missing] loaded nets without parasitics, such as [lrange $missing 0 4]"
+}
+puts "flat parasitics: $unannotated unannotated drivers, none with a load"
+
 
 # -----------------------------------------------------------------------------
 # Constraints

@@ -39,10 +39,17 @@ reason = "scan flops replace the registers and the chains are stitched in the la
 
 # Reset
 [[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["correlator_*"]
+modes  = ["func"]
+reason = "each partition synchronizes rst_n behind its own pin, which the partition's own run checks as a reset crossing"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "asynchronous reset, released through the synchronizers of the top and of each partition"
+reason = "asynchronous reset, released through the top's synchronizer"
 
 [[crossing]]
 scheme = "other"
@@ -53,6 +60,12 @@ reason = "test_mode passes rst_n around the synchronizers so that scan controls 
 # Power
 [power]
 workload = "test=workload"
+
+# Reserved status bit
+[[allow]]
+what   = "constant_output"
+names  = ["out_status[7]"]
+reason = "bit 7 of out_status is reserved and zero (interface specification, section 5.3)"
 
 # Lockup latches where a top chain enters a partition's clock tree
 [[allow]]
