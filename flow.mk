@@ -188,10 +188,12 @@ $(BUILD_DIR)/stamps/route: FORCE $(BUILD_DIR)/5_cts.odb
 $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/stamps/route
 	$(call run_stage,route,THREADS=$(ROUTE_THREADS) $(ROUTE_OPENROAD) flow/route.tcl)
 
-# Hold repair on extracted parasitics, with the extraction in a session of
-# its own
+# Timing repair on the routed database, with the extraction in a session
+# of its own. The top also trims its clock there.
+ECO_INPUTS = flow/eco.tcl $(FLOW_COMMON) $(if $(BLOCK_VIEWS),flow/clock_trim.tcl $(PARTITION_LATENCY_FILE))
+
 $(BUILD_DIR)/stamps/eco: FORCE $(BUILD_DIR)/6_route.odb
-	$(call stamp,$(BUILD_DIR)/6_route.odb flow/eco.tcl $(FLOW_COMMON),$(ROUTE_SETTINGS))
+	$(call stamp,$(BUILD_DIR)/6_route.odb $(ECO_INPUTS),$(ROUTE_SETTINGS))
 
 $(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/stamps/eco
 	$(call run_stage,eco_extract,ECO_STEP=extract $(ROUTE_OPENROAD) flow/eco.tcl)

@@ -397,6 +397,15 @@ partition's clk pin arrival plus the latency budget agree at the slow corner
 (run 13). The lockup latches of the scan chains hang on the partitions'
 branches.
 
+Placement estimates do not predict the routed tree closely enough for that
+balance (run 16 left the top's registers 0.25 ns and its SRAMs 0.9 ns ahead of
+the partitions' registers). After routing, the ECO stage therefore measures the
+extracted arrivals of each leaf group at the slow corner: the registers behind
+one clock gate, those on a tap's own tree, each SRAM clock pin and each
+partition. Each group is padded with sg13g2_buf_4 (about 0.125 ns each) towards
+the latest group's mean, and each sample-buffer SRAM towards 0.30 ns before it,
+which keeps its read path's margin within the skew limit.
+
 .. table:: Clock budgets at the slow corner
 
    =================================================  ============  ===================================
@@ -441,9 +450,11 @@ the first transfer.
 
 Scan flops replace every register at both levels. Clock gates are the kit's
 sg13g2_slgcp_1 behind a wrapper, and scan_en opens them. Each partition has
-three chains, and the top has twelve, each through a segment of the top's own
-flops and then one partition chain, so that no chain exceeds 1,300 flops. A
-lockup latch sits where a chain leaves one clock tree for the other.
+three chains, and the top has twelve, each through one partition chain and then
+a segment of the top's own flops, so that no chain exceeds 1,300 flops. The
+partitions' scan_in pins thus keep the RTL's connection to the top's scan_in
+ports. A lockup latch, clocked from the partition's branch, sits where a chain
+leaves the partition for the top's tree.
 
 .. table:: Modes
 
@@ -541,6 +552,11 @@ TopMetal1 straps, which are their supply pins. The top routes up to TopMetal2
 and joins each partition's TopMetal1 pins from TopMetal2 straps. The static
 IR-drop limit of 3% is shared, at most 2.0% inside a partition and 1.0% at the
 top.
+
+The top's TopMetal1 straps in the corridor end at their last via below the
+partitions' keep-out ring. The row just below the ring is therefore cut back to
+the west and east regions, since its VDD rail would be fed only from the
+corridor's ends (1.58% drop in run 16).
 
 8. Timing budgets
 =================

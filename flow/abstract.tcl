@@ -9,7 +9,7 @@ set ::clock_tree_built  1
 source [file join [file dirname [info script]] load.tcl]
 
 load_design $results/6_final.odb
-read_spef $results/6_final.spef
+read_corner_spef $results/6_final.spef
 
 file mkdir $results/views
 if {$::env(VIEW) eq "lef"} {

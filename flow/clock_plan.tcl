@@ -218,6 +218,16 @@ foreach inst $spread_gates {
   puts "Copied clock gate [$inst getName] for [llength $away] registers"
 }
 
+# A copy's enable and test inputs come from the other cluster, across the
+# die, so those nets are repaired again (an enable net of 1 pF with a slew
+# of 5.9 ns in run 17).
+if {[llength $spread_gates]} {
+  legalize
+  estimate_parasitics -placement
+  repair_design -slew_margin 20 -cap_margin 20 {*}$wire_length_limit
+  legalize
+}
+
 # -----------------------------------------------------------------------------
 # Trunk and branches
 # -----------------------------------------------------------------------------
@@ -298,12 +308,57 @@ foreach inst [$block getInsts] {
 }
 
 set_placement_padding -global -left 1 -right 1
-detailed_placement -max_displacement {2000 1500}
+legalize
 clock_tree_synthesis -clk_nets [join $leaf_nets " "] -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -repair_clock_nets -apply_ndr none {*}$cts_extra_arguments
-detailed_placement -max_displacement {2000 1500}
+
+# The tree builder left the root buffer behind one clock gate with 16
+# loads (run 16), against the kit's fanout limit of 8. Such a buffer gets
+# a twin on the same input, which takes the eastern half of its loads.
+set max_clock_fanout 8
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [$inst findITerm X] eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lassign [iterm_centre $iterm] x y
+      lappend loads [list $x $iterm]
+    }
+  }
+  if {[llength $loads] <= $max_clock_fanout} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+  set twin [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_twin"]
+  set twin_net [odb::dbNet_create $block "[$net getName]_twin"]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$inst findITerm A] getNet]
+  [$twin findITerm X] connect $twin_net
+  set xs {}
+  set ys {}
+  foreach entry $moved {
+    set iterm [lindex $entry 1]
+    lassign [iterm_centre $iterm] x y
+    lappend xs $x
+    lappend ys $y
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  $twin setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  $twin setPlacementStatus PLACED
+  puts "Split [$inst getName]: [llength $moved] of [llength $loads] loads to [$twin getName]"
+}
+legalize
 
 # -----------------------------------------------------------------------------
 # Balance
@@ -413,7 +468,7 @@ foreach cluster {west east} {
       break
     }
     pad_branch [list $driver] $count $clock_pad_buffer
-    detailed_placement -max_displacement {2000 1500}
+    legalize
   }
 }
 
@@ -436,7 +491,7 @@ for {set round 0} {$round < 6} {incr round} {
   if {!$padded} {
     break
   }
-  detailed_placement -max_displacement {2000 1500}
+  legalize
 }
 set latency [branch_latencies $partitions $partition_budget $split]
 dict for {branch value} $latency {

@@ -28,7 +28,7 @@ if {[info exists clock_trunk_y]} {
 # microns from the nearest row (the strip above the partitions has none),
 # beyond the legalizer's default reach.
 set_placement_padding -global -left 1 -right 1
-detailed_placement -max_displacement {2000 1500}
+legalize
 
 # -----------------------------------------------------------------------------
 # Timing repair
@@ -46,12 +46,12 @@ report_stage_timing $reports/cts_tree.rpt
 set scan_controls [get_ports {scan_en test_mode}]
 if {$::env(REPAIR_SETUP)} {
   set_case_analysis 0 $scan_controls
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_moves
   unset_case_analysis $scan_controls
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 
-detailed_placement -max_displacement {2000 1500}
+legalize
 optimize_mirroring
 check_placement -verbose -report_file_name $reports/cts_check_placement.rpt
 

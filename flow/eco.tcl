@@ -3,9 +3,9 @@
 # -----------------------------------------------------------------------------
 # Sign-off times the fast corner with 0.88 times the nominal capacitance,
 # where the partition's SRAM address pins missed hold by 0.022 ns that the
-# flow's nominal extraction had met by 0.005 ns (run 12). Setup and hold
-# are therefore repaired here on extracted parasitics, hold with 0.06 ns to
-# spare, and only the touched nets are routed again. The final stage
+# flow's nominal extraction had met by 0.005 ns (run 12). Timing is
+# therefore judged here on the routed database's extraction, repaired with
+# hold margin, and only the touched nets are routed again. The final stage
 # reports the result.
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
@@ -26,16 +26,11 @@ if {$::env(ECO_STEP) eq "extract"} {
   write_spef $results/eco_route.spef
   exit
 }
-foreach corner $corners {
-  read_spef -corner $corner $results/eco_route.spef
-}
+read_corner_spef $results/eco_route.spef
 
 # -----------------------------------------------------------------------------
 # Setup and hold repair
 # -----------------------------------------------------------------------------
-# Slew and load limits come first. Setup is repaired in functional mode.
-# The top's long west-to-east nets came out up to 0.7 ns slower extracted
-# than at global route, and eleven of them over the load limit (run 14).
 set block [ord::get_db_block]
 report_stage_timing $reports/eco_before.rpt
 remove_fillers
@@ -45,7 +40,7 @@ proc net_pins {net} {
 }
 set pins_before [dict create]
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL"} {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
     dict set pins_before [$net getName] [net_pins $net]
   }
 }
@@ -62,19 +57,33 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A level with a clock plan pads its leaf groups on the extracted arrivals.
+if {[info exists clock_trunk_y]} {
+  source [file join [file dirname [info script]] clock_trim.tcl]
+}
+
+# The resizer does not repair on an extraction: its first estimate drops
+# every net to wire-load models (EST-0027), and run 16's ECO then found no
+# setup miss where the extraction showed -1.33 ns. Repair therefore works
+# on the global route's estimate, which the corner and level capacitance
+# scales bring near the extraction. Slew and load limits come first, and
+# setup is repaired in functional mode.
+global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -allow_congestion
+estimate_parasitics -global_routing
+report_stage_timing $reports/eco_estimate.rpt
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 25 -cap_margin 20 {*}$wire_length_limit
 set scan_controls [get_ports {scan_en test_mode}]
 set_case_analysis 0 $scan_controls
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning {*}$setup_moves
 unset_case_analysis $scan_controls
-repair_timing -hold -hold_margin 0.06 -max_buffer_percent 2
+repair_timing -hold -hold_margin 0.06 -max_buffer_percent 4
 foreach inst $locked {
   if {[[$inst getMaster] getName] ne [lindex [dict get $before [$inst getName]] 0]} {
     $inst setPlacementStatus PLACED
   }
 }
-detailed_placement -max_displacement {2000 1500}
+legalize
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -97,7 +106,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
     continue
   }
   set name [$net getName]
@@ -115,9 +124,19 @@ global_route -end_incremental
 # -----------------------------------------------------------------------------
 set route_arguments [list -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
 detailed_route {*}$route_arguments
-if {[check_antennas -report_file $reports/eco_antennas.rpt]} {
-  repair_antennas $antenna_diode -iterations 5 -ratio_margin 20
+
+# Sign-off read a ratio of 203 against 200 on a top net that check_antennas
+# had passed (run 16), so nets within a tenth of the limit get a diode too.
+proc diode_count {} {
+  llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] $::antenna_diode]
+}
+set diodes [diode_count]
+check_antennas -report_file $reports/eco_antennas.rpt
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 10
+if {[diode_count] > $diodes} {
+  puts "ECO: [expr {[diode_count] - $diodes}] antenna diodes added"
   detailed_route {*}$route_arguments
+  check_antennas -report_file $reports/eco_antennas_repaired.rpt
 }
 filler_placement $fill_cells
 global_connect

@@ -23,9 +23,7 @@ write_verilog -remove_cells $fill_cells $results/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef
-foreach corner $corners {
-  read_spef -corner $corner $results/6_final.spef
-}
+read_corner_spef $results/6_final.spef
 
 # -----------------------------------------------------------------------------
 # Reports

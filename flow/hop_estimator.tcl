@@ -66,10 +66,21 @@ set supply_width          5.00
 set supply_pitch         75.60
 
 # -----------------------------------------------------------------------------
+# Parasitic estimates
+# -----------------------------------------------------------------------------
+# Routed nets of over 0.3 pF came out with 1.54 times the capacitance that
+# global routing estimated, and nets of 0.1 to 0.3 pF with 1.25 times
+# (run 16), mostly the west-to-east nets in the corridor. Repair splits
+# wires longer than 400 um, since a 2 mm wire on one buf_8 took 1.1 ns.
+set estimate_capacitance_slow   1.40
+set max_wire_length           400
+
+# -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
 set max_chain_length      1300
 set place_density         0.70
+set partition_output_buffer sg13g2_buf_4
 
 # Routability-driven placement reads each partition as fully blocked, since
 # its abstract covers Metal1 to TopMetal1, and then spreads the east logic
@@ -108,6 +119,18 @@ set clock_partition_buffer sg13g2_buf_8
 set clock_pad_buffer       sg13g2_buf_4
 set setup_margin          0.10
 set hold_margin           0.08
+# Setup repair inserts no buffers of its own, since it strung 20 x1 buffers
+# in a row (4 ns) on a path that crosses the die twice. It removes none
+# either: undoing the removal of a long-wire repeater stopped incremental
+# global routing with GRT-0228 (run 18).
+set setup_repair_moves    sizeup,swap,split
+
+# Leaf groups are trimmed after routing in steps of one pad buffer
+# (0.125 ns at the slow corner), and each sample-buffer SRAM is left
+# 0.30 ns ahead of the latest group, within the skew limit, for its read
+# path's sake.
+set clock_pad_delay       0.125
+set sram_clock_lead       0.30
 
 # -----------------------------------------------------------------------------
 # Routing

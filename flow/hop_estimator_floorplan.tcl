@@ -60,6 +60,39 @@ foreach name $partitions {
   odb::dbBox_create [$block findInst $name] $halo $halo $halo $halo
 }
 
+# The top grid's TopMetal1 straps stop at their last via below the
+# keep-out ring, so the VDD rail of the row just below it was fed only from
+# the corridor's ends (1.58% drop, run 16). That row keeps only its parts
+# in the west and east regions.
+set ring_bottom   [expr {round(($partition_y - $macro_halo) * $dbu)}]
+set row_height    [expr {round($row_y * $dbu)}]
+set corridor_west [expr {[[[$block findInst [lindex $partitions 0]] getBBox] xMin] - $halo}]
+set corridor_east [expr {[[[$block findInst [lindex $partitions end]] getBBox] xMax] + $halo}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > $ring_bottom || [$box yMax] <= $ring_bottom - $row_height} {
+    continue
+  }
+  set row_site    [$row getSite]
+  set site_width  [$row_site getWidth]
+  set row_orient  [$row getOrient]
+  set row_name    [$row getName]
+  lassign [$row getOrigin] origin_x origin_y
+  set last_x [$box xMax]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($corridor_west - $origin_x) / $site_width}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${row_name}_west $row_site $origin_x $origin_y $row_orient HORIZONTAL \
+      $west_sites $site_width
+  }
+  set east_x [expr {$origin_x + (($corridor_east - $origin_x + $site_width - 1) / $site_width) * $site_width}]
+  set east_sites [expr {($last_x - $east_x) / $site_width}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${row_name}_east $row_site $east_x $origin_y $row_orient HORIZONTAL \
+      $east_sites $site_width
+  }
+}
+
 # No cells in the channels between partitions
 set channel_bottom [expr {round($partition_y * $dbu)}]
 set channel_top    [expr {round(($partition_y + $partition_height) * $dbu)}]

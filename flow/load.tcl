@@ -21,6 +21,12 @@ foreach lef $::env(MACRO_LEFS) {
 # the partition's.
 source $::env(LEVEL_SETTINGS)
 
+# A level may bound the length of a repaired wire, so that repair buffers
+# long wires before their slew reaches the limit, and may name the moves of
+# setup repair.
+set wire_length_limit [expr {[info exists max_wire_length] ? [list -max_wire_length $max_wire_length] : {}}]
+set setup_moves [expr {[info exists setup_repair_moves] ? [list -sequence $setup_repair_moves] : {}}]
+
 # -----------------------------------------------------------------------------
 # Corners
 # -----------------------------------------------------------------------------
@@ -33,6 +39,74 @@ foreach corner $corners {
   read_liberty -corner $corner $platform/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
   foreach lib $::env(MACRO_[string toupper $corner]_LIBS) {
     read_liberty -corner $corner $lib
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Parasitics by corner
+# -----------------------------------------------------------------------------
+# Sign-off extracts the slow corner with 1.12 times the nominal capacitance
+# and the fast corner with 0.88 times, so the flow reads its extractions
+# scaled the same way. The estimates follow too. A level may raise its
+# slow-corner capacitance further (estimate_capacitance_slow) where long
+# routed wires came out with more coupling than estimated. The fast
+# corner's estimate takes another 0.8, the ratio of extracted to estimated
+# capacitance on short nets (top, run 16), so that hold repair does not
+# count on capacitance that extraction does not find.
+set spef_capacitance_scale [dict create slow 1.12 typ 1.00 fast 0.88]
+
+proc set_corner_rc {} {
+  set handle [open $::platform/setRC.tcl]
+  set lines [split [read $handle] \n]
+  close $handle
+  foreach corner $::corners {
+    set scale [dict get $::spef_capacitance_scale $corner]
+    if {$corner eq "fast"} {
+      set scale [expr {$scale * 0.8}]
+    }
+    if {$corner eq "slow" && [info exists ::estimate_capacitance_slow]} {
+      set scale [expr {$scale * $::estimate_capacitance_slow}]
+    }
+    set count 0
+    foreach line $lines {
+      if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*\S)\s*$} $line -> command arguments]} {
+        continue
+      }
+      set at [lsearch -exact $arguments -capacitance]
+      if {$at >= 0} {
+        incr at
+        lset arguments $at [expr {[lindex $arguments $at] * $scale}]
+      }
+      $command {*}$arguments -corner $corner
+      incr count
+    }
+    if {$count < 8} {
+      utl::error FLW 3 "read only $count RC settings from $::platform/setRC.tcl"
+    }
+  }
+}
+
+# Reads an extraction for each loaded corner, scaled as sign-off scales it.
+proc read_corner_spef {file} {
+  foreach corner $::corners {
+    set scale [dict get $::spef_capacitance_scale $corner]
+    set scaled [file rootname $file]_$corner.spef
+    set input  [open $file]
+    set output [open $scaled w]
+    set found 0
+    while {[gets $input line] >= 0} {
+      if {!$found && $line eq "*C_UNIT 1 PF"} {
+        set line "*C_UNIT $scale PF"
+        set found 1
+      }
+      puts $output $line
+    }
+    close $input
+    close $output
+    if {!$found} {
+      utl::error FLW 4 "$file has no *C_UNIT 1 PF line to scale"
+    }
+    read_spef -corner $corner $scaled
   }
 }
 
@@ -53,10 +127,62 @@ proc load_design {file} {
     read_db $file
   }
   read_constraints $::env(SDC)
-  source $::platform/setRC.tcl
+  set_corner_rc
 
   # Clock gates come only from the RTL wrapper, and repair must not add any.
   set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
+}
+
+# -----------------------------------------------------------------------------
+# Legalization
+# -----------------------------------------------------------------------------
+# Repair puts repeaters on the straight line between a net's pins, which at
+# the top runs over the partitions, hundreds of microns from the nearest
+# row. The legalizer's search for 1,900 such cells had not ended after 13
+# minutes (top, run 17), so a cell that stands on no row is first moved
+# straight up or down to the nearest row that spans it.
+proc legalize {} {
+  set block [ord::get_db_block]
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set levels [lsort -integer [dict keys $rows]]
+
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set right [expr {$x + [[$inst getMaster] getWidth]}]
+    set spans [expr {[dict exists $rows $y] ? [dict get $rows $y] : {}}]
+    if {[lsearch -exact [lmap span $spans {expr {$x >= [lindex $span 0] && $right <= [lindex $span 1]}}] 1] >= 0} {
+      continue
+    }
+    set best ""
+    foreach level $levels {
+      foreach span [dict get $rows $level] {
+        lassign $span low high
+        if {$x >= $low && $right <= $high &&
+            ($best eq "" || abs($level - $y) < abs($best - $y))} {
+          set best $level
+        }
+      }
+      if {$best ne "" && $level > $y && $level - $y > abs($best - $y)} {
+        break
+      }
+    }
+    if {$best ne ""} {
+      $inst setLocation $x $best
+      incr moved
+    }
+  }
+  if {$moved} {
+    puts "Moved $moved cells onto rows"
+  }
+  detailed_placement -max_displacement {2000 1500}
 }
 
 # -----------------------------------------------------------------------------

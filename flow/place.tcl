@@ -92,10 +92,12 @@ if {[llength $chains]} {
 # Scan chains through partitions
 # -----------------------------------------------------------------------------
 # A scan_out port driven by a partition's scan_out pin marks a chain that
-# runs from its scan_in port through a segment of this level's own flops
-# and a lockup latch into the partition's matching scan_in pin. Segments
-# are cut from a snake through 20 um columns, west to east, so each chain
-# takes flops in the order of its port index.
+# enters the partition from its scan_in port, as the RTL connects it, and
+# continues from the partition's scan_out pin through a lockup latch and a
+# segment of this level's own flops to the scan_out port. The partition's
+# scan_in pins then keep the RTL's drivers. Segments are cut from a snake
+# through 20 um columns, west to east, so each chain takes flops in the
+# order of its port index.
 # Timing-driven placement may have buffered the port's net already.
 proc driver_through_buffers {net} {
   while {$net ne "NULL"} {
@@ -154,7 +156,41 @@ if {[llength $crossings]} {
       set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
     }
 
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # Buffers that placement put between the partition pin and the port
+    # are removed, since the port moves to the segment's end.
+    set source [$partition findITerm "scan_out\[$pin\]"]
+    set port   [$block findBTerm "scan_out\[$chain\]"]
+    set net    [$port getNet]
+    $port disconnect
+    while {$net ne [$source getNet]} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      set upstream [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+      set net $upstream
+    }
+
+    # The latch holds the partition's last bit for half a cycle, so the
+    # segment's first flop cannot catch it early on the top's tree. It
+    # stands at the partition pin, and the clock plan clocks it from the
+    # partition's branch.
+    set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
+    set tie   [odb::dbInst_create $block $tie_master "scan_lockup_${chain}_tie"]
+    [$latch findITerm D] connect [$source getNet]
+    [$latch findITerm GATE_N] connect [[$partition findITerm clk] getNet]
+    set high [odb::dbNet_create $block "scan_lockup_${chain}_high"]
+    [$tie findITerm L_HI] connect $high
+    [$latch findITerm RESET_B] connect $high
+    set previous [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+    [$latch findITerm Q] connect $previous
+
     foreach inst $members {
       [$inst findITerm SCD] connect $previous
       set output [$inst findITerm Q]
@@ -163,24 +199,9 @@ if {[llength $crossings]} {
       }
       set previous [$output getNet]
     }
+    $port connect $previous
 
-    # The latch holds the segment's last bit for half a cycle, so the
-    # partition's first flop cannot catch it early on its own tree. It is
-    # clocked with the segment's last flop and stands at the partition pin.
-    set target [$partition findITerm "scan_in\[$pin\]"]
-    $target disconnect
-    set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
-    set tie   [odb::dbInst_create $block $tie_master "scan_lockup_${chain}_tie"]
-    [$latch findITerm D] connect $previous
-    [$latch findITerm GATE_N] connect [[[lindex $members end] findITerm CLK] getNet]
-    set high [odb::dbNet_create $block "scan_lockup_${chain}_high"]
-    [$tie findITerm L_HI] connect $high
-    [$latch findITerm RESET_B] connect $high
-    set into [odb::dbNet_create $block "scan_lockup_${chain}_q"]
-    [$latch findITerm Q] connect $into
-    $target connect $into
-
-    set pin_box [[lindex [[$target getMTerm] getMPins] 0] getBBox]
+    set pin_box [[lindex [[$source getMTerm] getMPins] 0] getBBox]
     lassign [$partition getLocation] x y
     set x [expr {$x + [$pin_box xMin]}]
     set y [expr {$y - round(2 * $macro_halo * [$block getDbUnitsPerMicron])}]
@@ -188,8 +209,8 @@ if {[llength $crossings]} {
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
     }
-    puts $report "chain $chain: [llength $members] flops, [[lindex $members 0] getName] to\
-      [[lindex $members end] getName], lockup latch, [$partition getName] scan_in\[$pin\]"
+    puts $report "chain $chain: [$partition getName] scan_out\[$pin\], lockup latch,\
+      [llength $members] flops, [[lindex $members 0] getName] to [[lindex $members end] getName]"
   }
   close $report
 }
@@ -205,15 +226,63 @@ repair_tie_fanout -separation 5 $cell_library/sg13g2_tiehi/L_HI
 estimate_parasitics -placement
 buffer_ports
 
-# Sign-off extracts with 12% more capacitance than the flow's estimate, so
-# slews are repaired with a fifth to spare (SRAM address pins missed 0.60 ns).
-repair_design -slew_margin 20 -cap_margin 20
+# A partition's timing view holds for a load of 10 fF on its outputs, so
+# each output that the top reads gets a buffer beside its pin, below the
+# keep-out ring. Without it the partitions' port buffers drove the wire to
+# the east cluster, and flat timing missed the readout budget of
+# correlator_0 and correlator_1 (run 16).
+if {[info exists partition_master]} {
+  set output_buffer [[ord::get_db] findMaster $partition_output_buffer]
+  set buffered 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
+          [string match scan_* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set loads [lmap load [$net getITerms] {
+        if {$load eq $iterm} continue
+        set load
+      }]
+      if {![llength $loads] && ![llength [$net getBTerms]]} {
+        continue
+      }
+      set buffer [odb::dbInst_create $block $output_buffer "partition_output_$buffered"]
+      set output [odb::dbNet_create $block "partition_output_${buffered}_net"]
+      foreach load $loads {
+        $load disconnect
+        $load connect $output
+      }
+      foreach bterm [$net getBTerms] {
+        $bterm disconnect
+        $bterm connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      set box [[lindex [[$iterm getMTerm] getMPins] 0] getBBox]
+      $buffer setLocation [expr {$x + [$box xMin]}] [expr {$y - round(2 * $macro_halo * [$block getDbUnitsPerMicron])}]
+      $buffer setPlacementStatus PLACED
+      $buffer setDoNotTouch 1
+      incr buffered
+    }
+  }
+  puts "Buffered $buffered partition outputs"
+}
+
+# Slews are repaired with a fifth to spare, since the SRAM address pins
+# missed their limit of 0.60 ns at sign-off (run 08).
+repair_design -slew_margin 20 -cap_margin 20 {*}$wire_length_limit
 
 # -----------------------------------------------------------------------------
 # Legalization
 # -----------------------------------------------------------------------------
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose -report_file_name $reports/place_check_placement.rpt
 

@@ -88,7 +88,7 @@ puts "Upsized $upsized SRAM input drivers"
 if {$guarded || $upsized} {
   puts "Inserted $guarded partition edge diodes"
   global_connect
-  detailed_placement -max_displacement {2000 1500}
+  legalize
 }
 
 dict for {layer adjustment} $route_adjustments {
@@ -115,8 +115,8 @@ estimate_parasitics -global_routing
 # limit bound at 0.70 ns against 0.595 (sign-off run 08).
 if {$::env(REPAIR_SETUP)} {
   global_route -start_incremental
-  repair_design -slew_margin 25 -cap_margin 20
-  detailed_placement -max_displacement {2000 1500}
+  repair_design -slew_margin 25 -cap_margin 20 {*}$wire_length_limit
+  legalize
   global_route -end_incremental -congestion_report_file $reports/route_congestion_design.rpt
   estimate_parasitics -global_routing
 }
@@ -139,11 +139,11 @@ if {$setup_missed || $hold_missed} {
   global_route -start_incremental
   if {$setup_missed} {
     set_case_analysis 0 $scan_controls
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 {*}$setup_moves
     unset_case_analysis $scan_controls
   }
   repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 20
-  detailed_placement -max_displacement {2000 1500}
+  legalize
   global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
   estimate_parasitics -global_routing
   set_case_analysis 0 $scan_controls

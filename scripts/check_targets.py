@@ -34,6 +34,7 @@ HOLD_BUFFER_PREFIX = "hold"
 INPUT_PINS = re.compile(r"^(broadcast_\w+|readout_enable|readout_bank|readout_address)(\[\d+\])?$")
 OUTPUT_PINS = re.compile(r"^(readout_valid|readout_data)(\[\d+\])?$")
 CLOCK_GATES = re.compile(r"^sg13g2_s?lgcp_\d+$")
+DIODES = re.compile(r"^sg13g2_antennan?p$")
 
 DUMP_SCRIPT = """\
 read_db $::env(TARGETS_DB)
@@ -247,6 +248,9 @@ def lockstep(target, reports, stage):
         if len(fields) != 7 or fields[0] != "cone":
             raise NotMeasured(f"not measured: unparsed line in boundary_cones.rpt: {line}")
         _, instance, pin, side, kind, name, cell = fields
+        # Antenna diodes at a partition pin load the net but capture nothing.
+        if DIODES.match(cell):
+            continue
         cones.setdefault((pin, instance), {}).setdefault(side, []).append((kind, name, cell))
 
     instances = sorted({instance for _, instance in cones})

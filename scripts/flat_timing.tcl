@@ -101,9 +101,33 @@ foreach file [list $top_spef $partition_spef] {
     stop "missing parasitics $file"
   }
 }
-read_spef $top_spef
+# Sign-off extracts the slow corner with 1.12 times the nominal
+# capacitance and the fast corner with 0.88 times, so both files are
+# scaled the same way.
+proc scaled_spef {file scale} {
+  set scaled $::out/[file rootname [file tail $file]]_[file tail [file dirname $file]]_$::corner.spef
+  set input  [open $file]
+  set output [open $scaled w]
+  set found 0
+  while {[gets $input line] >= 0} {
+    if {!$found && $line eq "*C_UNIT 1 PF"} {
+      set line "*C_UNIT $scale PF"
+      set found 1
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  if {!$found} {
+    stop "$file has no *C_UNIT 1 PF line to scale"
+  }
+  return $scaled
+}
+set capacitance_scale [dict get {slow 1.12 fast 0.88} $corner]
+read_spef [scaled_spef $top_spef $capacitance_scale]
+set partition_scaled [scaled_spef $partition_spef $capacitance_scale]
 foreach instance $instances {
-  read_spef -path $instance $partition_spef
+  read_spef -path $instance $partition_scaled
 }
 # A driver whose net has no load (the tree builder's dummy loads, a dead
 # repair buffer) has no wire to extract, so only loaded nets count.
@@ -156,10 +180,11 @@ if {$clocks eq "propagated"} {
 }
 
 # The top's reset bound to each partition's rst_n pin, carried to the
-# partition's own synchronizer, which behaves as the top's does.
+# partition's own synchronizer in the same form as the top's constraint,
+# which keeps the clock latency on both sides.
 if {$mode eq "func"} {
   set partition_reset_pins [get_pins correlator_*/*reset_sync*.stage*_q_reg/RESET_B]
-  set_max_delay [get_property [get_clocks clk] period] -ignore_clock_latency \
+  set_max_delay [get_property [get_clocks clk] period] \
     -from [get_ports rst_n] -to $partition_reset_pins
   set_false_path -hold -from [get_ports rst_n] -to $partition_reset_pins
 }
