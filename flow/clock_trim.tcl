@@ -91,30 +91,52 @@ proc trim_groups {budget} {
     if {[$master getName] eq $::lockup_latch} {
       continue
     }
+    if {[$master isBlock]} {
+      continue
+    }
     set time [sta::time_sta_ui [dict get $corners slow]]
-    if {[$master isBlock] && [$master getName] eq $::partition_master} {
-      set key partition:[[$iterm getInst] getName]
-      set time [expr {$time + $budget}]
-      set driver [trim_driver [$iterm getNet]]
-      dict set loads $key [list [[$driver getInst] findITerm A]]
-    } elseif {[$master isBlock]} {
-      set key sram:[[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      dict set loads $key [list $iterm]
-    } else {
-      set root [trim_root $iterm]
-      if {$root eq "NULL"} {
-        continue
-      }
-      set key group:[$root getName]
-      if {![dict exists $loads $key]} {
-        dict set loads $key [lmap load [$root getITerms] {
-          if {[$load isOutputSignal]} continue
-          set load
-        }]
-      }
+    set root [trim_root $iterm]
+    if {$root eq "NULL"} {
+      continue
+    }
+    set key group:[$root getName]
+    if {![dict exists $loads $key]} {
+      dict set loads $key [lmap load [$root getITerms] {
+        if {[$load isOutputSignal]} continue
+        set load
+      }]
     }
     dict set sums $key [expr {[dict exists $sums $key] ? [dict get $sums $key] + $time : $time}]
     dict incr counts $key
+  }
+
+  # Partitions and SRAMs, whose clock pins the register measure leaves out.
+  # A partition counts with its latency budget behind the pin.
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    foreach term {clk A_CLK B_CLK} {
+      set iterm [$inst findITerm $term]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [sta::get_port_pin_error pin [$inst getName]/$term]
+      set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      set time [sta::time_sta_ui [dict get $arrival clk slow]]
+      if {[$master getName] eq $::partition_master} {
+        set key partition:[$inst getName]
+        set time [expr {$time + $budget}]
+        set driver [trim_driver [$iterm getNet]]
+        dict set loads $key [list [[$driver getInst] findITerm A]]
+      } else {
+        set key sram:[$inst getName]/$term
+        dict set loads $key [list $iterm]
+      }
+      dict set sums $key $time
+      dict set counts $key 1
+    }
   }
   set groups [dict create]
   dict for {key sum} $sums {

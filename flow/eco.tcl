@@ -66,10 +66,16 @@ if {[info exists clock_trunk_y]} {
 # every net to wire-load models (EST-0027), and run 16's ECO then found no
 # setup miss where the extraction showed -1.33 ns. Repair therefore works
 # on the global route's estimate, which the corner and level capacitance
-# scales bring near the extraction. Slew and load limits come first, and
-# setup is repaired in functional mode.
-global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -allow_congestion
-estimate_parasitics -global_routing
+# scales bring near the extraction. At the top, whose global routes rebuilt
+# on the routed database left nets that the resizer could not follow
+# (RSZ-0074, run 18), it works on the placement estimate instead. Slew and
+# load limits come first, and setup is repaired in functional mode.
+if {[info exists partition_master]} {
+  estimate_parasitics -placement
+} else {
+  global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -allow_congestion
+  estimate_parasitics -global_routing
+}
 report_stage_timing $reports/eco_estimate.rpt
 global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 20 {*}$wire_length_limit
