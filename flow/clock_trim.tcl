@@ -167,3 +167,11 @@ dict for {key entry} $groups {
 close $report
 puts "Clock trim: $::trim_pads pads, latest group mean [format %.3f $latest] ns"
 puts [exec cat $reports/eco_clock_trim.rpt]
+
+# The pads move whole groups against each other by up to 0.9 ns, and the
+# slow-corner estimate that repair reads overstates data delay at the top.
+# Hold is therefore repaired with 0.15 ns to spare: with 0.06 ns run 18
+# missed by 0.178 ns between two padded groups, and 0.25 ns flagged 4,035
+# endpoints and stopped at the buffer limit (RSZ-0060).
+set eco_hold_margin  0.15
+set eco_hold_buffers 10

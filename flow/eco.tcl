@@ -57,33 +57,38 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A level with a clock plan pads its leaf groups on the extracted arrivals.
-if {[info exists clock_trunk_y]} {
-  source [file join [file dirname [info script]] clock_trim.tcl]
-}
-
 # The resizer does not repair on an extraction: its first estimate drops
 # every net to wire-load models (EST-0027), and run 16's ECO then found no
 # setup miss where the extraction showed -1.33 ns. Repair therefore works
 # on the global route's estimate, which the corner and level capacitance
 # scales bring near the extraction. At the top, whose global routes rebuilt
 # on the routed database left nets that the resizer could not follow
-# (RSZ-0074, run 18), it works on the placement estimate instead. Slew and
-# load limits come first, and setup is repaired in functional mode.
+# (RSZ-0074, run 18), it works on the placement estimate instead, after the
+# clock trim, which measures on the extraction. The trim's pads come after
+# the start of incremental routing, so that their nets are routed.
+set eco_hold_margin  0.06
+set eco_hold_buffers 4
 if {[info exists partition_master]} {
+  global_route -start_incremental
+  if {[info exists clock_trunk_y]} {
+    source [file join [file dirname [info script]] clock_trim.tcl]
+  }
   estimate_parasitics -placement
+  report_stage_timing $reports/eco_estimate.rpt
 } else {
   global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -allow_congestion
   estimate_parasitics -global_routing
+  report_stage_timing $reports/eco_estimate.rpt
+  global_route -start_incremental
 }
-report_stage_timing $reports/eco_estimate.rpt
-global_route -start_incremental
+
+# Slew and load limits come first, and setup is repaired in functional mode.
 repair_design -slew_margin 25 -cap_margin 20 {*}$wire_length_limit
 set scan_controls [get_ports {scan_en test_mode}]
 set_case_analysis 0 $scan_controls
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning {*}$setup_moves
 unset_case_analysis $scan_controls
-repair_timing -hold -hold_margin 0.06 -max_buffer_percent 4
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffers
 foreach inst $locked {
   if {[[$inst getMaster] getName] ne [lindex [dict get $before [$inst getName]] 0]} {
     $inst setPlacementStatus PLACED

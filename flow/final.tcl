@@ -9,6 +9,34 @@ source [file join [file dirname [info script]] load.tcl]
 
 load_design $results/6_eco.odb
 
+# A net that keeps a port's name after the port was moved to another net
+# (a scan chain through a partition, run 18) would be written as that
+# port, with two drivers. Such a net is renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set named [$block findNet [$bterm getName]]
+  if {$named ne "NULL" && $named ne [$bterm getNet]} {
+    $named rename "moved_port_net_$renamed"
+    incr renamed
+  }
+}
+puts "Renamed $renamed nets that kept a port's name"
+
+# global_connect passes over cells marked dont_touch, which left the supply
+# pins of the top's partition output buffers on no net (run 18).
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
+global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+
 # -----------------------------------------------------------------------------
 # Database, DEF and netlist
 # -----------------------------------------------------------------------------

@@ -668,8 +668,8 @@ def check_structure(design, chains, partition_chains):
     if not any("/" not in flop for flops, _, _ in chains for flop in flops):
         problems.insert(0, "no chain holds any of the top's own flops: the top's stitching is not built")
 
-    # Top chain PARTITION_CHAINS * i + j runs through a segment of the top's
-    # own flops and then through chain j of partition instance i.
+    # Top chain PARTITION_CHAINS * i + j runs through chain j of partition
+    # instance i and then through a segment of the top's own flops.
     per_partition = len(partition_chains)
     for chain, (flops, _, _) in enumerate(chains):
         index, local = divmod(chain, per_partition)
@@ -681,8 +681,8 @@ def check_structure(design, chains, partition_chains):
             problems.append(f"chain {chain} has no segment of the top's own flops")
         if inside != expected:
             problems.append(f"chain {chain} does not run through {instance}chain {local} as one segment")
-        elif flops[:len(own)] != own:
-            problems.append(f"chain {chain} enters {instance} before its top segment ends")
+        elif flops[:len(inside)] != inside:
+            problems.append(f"chain {chain} takes top flops before it leaves {instance}")
     return problems
 
 

@@ -57,6 +57,13 @@ from   = ["rst_n"]
 modes  = ["shift"]
 reason = "test_mode passes rst_n around the synchronizers so that scan controls the reset"
 
+# Decks
+# The kit's extra rules are left out, as a release leaves them out above
+# 10,000 cells: on the top's GDS two of their decks ran for over 110 minutes
+# without finishing, after the other five had found nothing (run 16).
+[decks]
+extra_rules = false
+
 # Power
 [power]
 workload = "test=workload"
