@@ -27,8 +27,8 @@ TopMetal2, and its supply straps on TopMetal2 are the supply pins (VDD, VSS).
 =========================
 
 The block's constraints assume the outside delays below, counted from the mean
-clock arrival at the block's registers, which is 2.29 ns after the clk pin at
-the slow corner and 1.02 ns at the fast corner (run 14). Drivers and loads are
+clock arrival at the block's registers, which is 3.41 ns after the clk pin at
+the slow corner and 1.51 ns at the fast corner (run 18). Drivers and loads are
 those of the sign-off configuration.
 
 .. table:: Boundary budgets

@@ -417,9 +417,10 @@ which keeps its read path's margin within the skew limit.
    skew over the whole domain                         0.55 ns       0.6 ns
    =================================================  ============  ===================================
 
-The partition's latency budget is fixed at 1.36 ns, the mean arrival from its
-clk pin to its registers on the routed partition at the slow corner, measured
-without a driving cell on clk (run 08). The top's tree must deliver the clock to
+The partition's latency budget is the mean arrival from its clk pin to its
+registers on the routed partition at the slow corner, measured without a
+driving cell on clk. It was 1.36 ns on the first routed partition (run 08), and
+each build writes its own value with its views (1.304 ns in run 17). The top's tree must deliver the clock to
 each partition's clk pin so that the partition's registers arrive with the
 top's own, and every placement must see the partition within 0.2 ns of that
 budget.

@@ -34,4 +34,6 @@ that of the detailed router. A dash marks a figure that the stage does not give.
    14   hop_estimator  sign-off   -0.738    -         +0.069     0         -    no DRC, name clash
    15   correlator     sign-off   +0.440    -         +0.015     0         0    SIGNOFF PASS, 52.7%
    16   hop_estimator  sign-off   -1.549    -         +0.089     0         -    no DRC, 429,273 um2
+   17   correlator     sign-off   +0.424    -         +0.028     0         0    SIGNOFF PASS, 384,787 um2
+   18   hop_estimator  sign-off   -1.965    -         -0.094     0         0    DRC, LVS, IR passed, 585,911 um2
    ===  =============  =========  ========  ========  =========  ========  ===  ===================================

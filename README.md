@@ -24,49 +24,50 @@ below. Both pictures are made by flow/picture.py from the GDS.
 
 **Status: not signed off.** The RTL is frozen (doc/specification.rst, section
 10). The partition is signed off: the whole sign-off command reported SIGNOFF
-PASS on it (run 15). The top has been taken to GDS and through every sign-off
-check but DRC (run 16). It misses setup by 1.55 ns on paths from the
-configuration registers in the west to registers in the east, the IR-drop
-limit (1.58% against 1.0%), one antenna ratio, some slew and load limits, and
-the equivalence of the partitions' scan_in pins behind the lockup latches.
-Its DRC has not been run. Of the project's own checks, scan shift, the
-four-state reset simulation, insertion, partition latency and hold buffers
-pass, and flat timing, skew and lockstep fail. Every open item stands in
-signoff/pending with its figure.
+PASS on it (run 17). The top has been through the whole sign-off command
+(run 18), DRC and LVS included. It misses setup by 1.97 ns on 50 paths that
+cross the die twice (the peak bin to the centre-frequency registers, and
+configuration reads), the in_ready budget by 0.51 ns, hold by 0.094 ns on two
+endpoints, and the clock slew limit at the typical corner on 32 registers. Of
+the project's own checks, scan shift, the four-state reset simulation,
+insertion, partition latency, hold buffers, lockstep and every flat port budget
+pass, and flat timing (the same top paths) and skew (0.90 ns) fail. Every open
+item stands in signoff/pending with its figure.
 
 ## Targets and results
 
 The table gives each target with its measured figure and the run that gave
-it. Runs are recorded in runs/. Runs 15 and 16 were made with the flow of
-commit 2c53d58.
+it. Runs are recorded in runs/. Runs 17 and 18 were made with the flow of
+commit fb48006. The top's DRC was run without the kit's extra rules, as a release
+runs it above 10,000 cells.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| hop time (throughput) | at most 4,600 cycles | 4,272 cycles | sign-off bench, run 15 |
-| correction latency | at most 561 cycles | 552 cycles | sign-off bench, run 16 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS | run 15 |
-| partition setup slack, slow | 0 ns | +0.440 ns | run 15 |
-| partition hold slack, fast | 0 ns | +0.015 ns | run 15 |
-| partition IR drop | at most 2.0% | 0.06% | run 15 |
-| partition utilization | 52% | 52.7% | run 15 |
-| partition clock latency budget | one value | 1.36 ns specified, 1.273 ns in this build | run 15 |
-| partition register skew | 0.20 ns share | 0.26 ns, over the share | run 15 |
-| top setup slack, slow | 0 ns | -1.549 ns (72 endpoints) | run 16 |
-| top hold slack, fast | 0 ns | +0.089 ns | run 16 |
-| top IR drop | at most 1.0% | 1.58% | run 16 |
-| top DRC | clean | not run | run 16 |
-| top LVS | clean | clean, partitions as black boxes | run 16 |
-| flat timing, both levels | met, with port budgets | setup -1.003 ns, 3 budgets missed | make checks, run 16 |
-| clock insertion | at most 5.1 ns | 3.136 ns | make checks, run 16 |
-| skew, whole domain | at most 0.6 ns | 1.109 ns slow, 0.481 ns fast | make checks, run 16 |
-| partition latency in all four placements | within 0.2 ns of the budget | within 0.035 ns | make checks, run 16 |
-| channels between partitions | at most 25 um | 20.16 um | make checks, run 16 |
+| hop time (throughput) | at most 4,600 cycles | 4,272 cycles | sign-off bench, runs 17 and 18 |
+| correction latency | at most 561 cycles | 552 cycles | sign-off bench, run 18 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS | run 17 |
+| partition setup slack, slow | 0 ns | +0.424 ns | run 17 |
+| partition hold slack | 0 ns | +0.028 ns | run 17 |
+| partition IR drop | at most 2.0% | 0.05% | run 17 |
+| partition utilization | 52% | 52.9% | make checks, run 18 |
+| partition clock latency budget | one value | 1.304 ns in this build | run 17 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN (slack and clock slew open) | run 18 |
+| top setup slack, slow | 0 ns | -1.965 ns (50 endpoints) | run 18 |
+| top hold slack | 0 ns | -0.094 ns slow, -0.015 ns fast (2 endpoints) | run 18 |
+| top IR drop | at most 1.0% | 0.07% | run 18 |
+| top DRC | clean | clean, 590 rules, partitions and SRAMs as black boxes | run 18 |
+| top LVS | clean | clean, partitions as black boxes | run 18 |
+| flat timing, both levels | met, with port budgets | setup -1.965 ns, hold -0.094 ns, every port budget met | make checks, run 18 |
+| clock insertion | at most 5.1 ns | 4.003 ns | make checks, run 18 |
+| skew, whole domain | at most 0.6 ns | 0.904 ns slow, 0.469 ns fast | make checks, run 18 |
+| partition latency in all four placements | within 0.2 ns of the budget | within 0.038 ns | make checks, run 18 |
+| channels between partitions | at most 25 um | 20.16 um | make checks, run 18 |
 | top outline | 2.5:1 | 3,830 x 1,532 um, 5.868 mm2 | top floorplan, run 10 |
-| scan chains | at most 1,300 flops | 12 x 990 at the top (256 own flops, a latch and a partition chain), 3 x 734 a partition | scan shift, run 16 |
-| hold buffers | under 8% of cell area | 1.94% top, 1.43% partition | make checks, run 16 |
-| lockstep broadcast and readout | same cycle | 138 faults in the flat cone check | make checks, run 16 |
-| mutants caught | 26 of 30, 14 of 20 | passed at both levels | sign-off mutants, runs 15 and 16 |
-| coverage | 90% of lines and branches | 100% and 100% (partition) | sign-off coverage, run 15 |
+| scan chains | at most 1,300 flops | 12 x 990 at the top (a partition chain, a latch and 256 own flops), 3 x 734 a partition | scan shift, run 18 |
+| hold buffers | under 8% of cell area | 4.31% top, 1.66% partition | make checks, run 18 |
+| lockstep broadcast and readout | same cycle | 0 faults in the flat cone check | make checks, run 18 |
+| mutants caught | within the bars | passed at both levels | sign-off mutants, runs 17 and 18 |
+| coverage | 90% of lines and branches | passed at both levels | sign-off coverage, runs 17 and 18 |
 
 ## Use
 
