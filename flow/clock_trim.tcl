@@ -145,27 +145,125 @@ proc trim_groups {budget} {
   return $groups
 }
 
+# Removes the last pad of a group's chain, the one that drives its loads.
+proc trim_unpad {pads} {
+  set block [ord::get_db_block]
+  set pad [lindex $pads end]
+  set input  [[$pad findITerm A] getNet]
+  set output [[$pad findITerm X] getNet]
+  set loads [lmap iterm [$output getITerms] {
+    if {[$iterm getInst] eq $pad} continue
+    set iterm
+  }]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+  lrange $pads 0 end-1
+}
+
+# The loads at the end of a group's chain
+proc trim_chain_loads {pads loads} {
+  if {![llength $pads]} {
+    return $loads
+  }
+  set pad [lindex $pads end]
+  lmap iterm [[[$pad findITerm X] getNet] getITerms] {
+    if {[$iterm getInst] eq $pad} continue
+    set iterm
+  }
+}
+
+# Adds count pads at the end of a group's chain and returns the chain.
+proc trim_extend {pads loads count} {
+  set first $::trim_pads
+  set end_loads [trim_chain_loads $pads $loads]
+  if {[llength $pads]} {
+    lassign [[lindex $pads end] getLocation] x y
+    set y [expr {$y + 4 * $::trim_dbu}]
+  } else {
+    lassign [trim_centre [lindex $end_loads 0]] x y
+    set y [expr {$y + 4 * $::trim_dbu}]
+  }
+  trim_pad_loads $end_loads $count $x $y
+  for {set k $first} {$k < $::trim_pads} {incr k} {
+    lappend pads [[ord::get_db_block] findInst "clk_trim_$k"]
+  }
+  return $pads
+}
+
 set handle [open $::env(PARTITION_LATENCY_FILE)]
 set trim_budget [string trim [read $handle]]
 close $handle
 
+# The targets come from the extraction. A pad's own delay depends on where
+# legalization puts it: 0.11 to 0.25 ns a pad at the slow corner in run 18,
+# where pads counted at clock_pad_delay overshot the configuration
+# registers' groups by up to 0.66 ns. Each group's padding is therefore
+# also measured on placement estimates, before and after, and corrected by
+# a pad at a time until the change lies within 0.6 pads of the one wanted.
 set groups [trim_groups $trim_budget]
 set latest [tcl::mathfunc::max {*}[lmap {key entry} $groups {lindex $entry 0}]]
-set report [open $reports/eco_clock_trim.rpt w]
-puts $report [format "%-56s %6s %8s %8s %5s" group sinks mean target pads]
+estimate_parasitics -placement
+set estimated [trim_groups $trim_budget]
+
+set wanted [dict create]
+set chains [dict create]
 dict for {key entry} $groups {
   lassign $entry mean count loads
   set target [expr {[string match sram:* $key] ? $latest - $sram_clock_lead : $latest}]
-  set pads [expr {int(floor(($target - $mean) / $clock_pad_delay + 0.5))}]
-  set pads [expr {max(0, $pads)}]
-  puts $report [format "%-56s %6d %8.3f %8.3f %5d" $key $count $mean $target $pads]
-  if {$pads && [llength $loads]} {
-    lassign [trim_centre [lindex $loads 0]] x y
-    trim_pad_loads $loads $pads $x [expr {$y + 4 * $trim_dbu}]
+  dict set wanted $key [expr {$target - $mean}]
+  set pads [expr {max(0, int(floor(($target - $mean) / $clock_pad_delay + 0.5)))}]
+  dict set chains $key {}
+  if {$pads && [llength $loads] && [dict exists $estimated $key]} {
+    dict set chains $key [trim_extend {} $loads $pads]
   }
 }
+legalize
+
+set changes [dict create]
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set now [trim_groups $trim_budget]
+  set corrected 0
+  dict for {key pads} $chains {
+    if {![dict exists $now $key] || ![dict exists $estimated $key]} {
+      continue
+    }
+    set change [expr {[lindex [dict get $now $key] 0] - [lindex [dict get $estimated $key] 0]}]
+    dict set changes $key $change
+    set step [expr {[llength $pads] ? max($change / [llength $pads], 0.08) : $clock_pad_delay}]
+    set error [expr {$change - [dict get $wanted $key]}]
+    if {$error > 0.6 * $step && [llength $pads]} {
+      dict set chains $key [trim_unpad $pads]
+      incr corrected
+    } elseif {$error < -0.6 * $step && [dict get $wanted $key] > 0.6 * $step} {
+      dict set chains $key [trim_extend $pads [lindex [dict get $groups $key] 2] 1]
+      incr corrected
+    }
+  }
+  puts "Clock trim round $round: $corrected groups corrected by a pad"
+  if {!$corrected} {
+    break
+  }
+  legalize
+}
+
+set report [open $reports/eco_clock_trim.rpt w]
+puts $report [format "%-56s %6s %8s %8s %5s %8s" group sinks mean target pads change]
+set total 0
+dict for {key entry} $groups {
+  lassign $entry mean count loads
+  set target [expr {$mean + [dict get $wanted $key]}]
+  set pads [llength [dict get $chains $key]]
+  incr total $pads
+  set change [expr {[dict exists $changes $key] ? [dict get $changes $key] : 0.0}]
+  puts $report [format "%-56s %6d %8.3f %8.3f %5d %8.3f" $key $count $mean $target $pads $change]
+}
 close $report
-puts "Clock trim: $::trim_pads pads, latest group mean [format %.3f $latest] ns"
+puts "Clock trim: $total pads, latest group mean [format %.3f $latest] ns"
 puts [exec cat $reports/eco_clock_trim.rpt]
 
 # The pads move whole groups against each other by up to 0.9 ns, and the

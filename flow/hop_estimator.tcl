@@ -48,7 +48,14 @@ set pin_groups {
   south  {scan_en test_mode scan_in[*] scan_out[*]}
 }
 set pin_sides           $pin_groups
-set west_pin_centre     380.00
+# The west edge's clk and rst_n stand at the clock trunk's start. The link's
+# pins stand next to the input link, which serves the sample-buffer SRAMs'
+# pins and sits just below them: from 380 um, in_ready's path ran 900 um
+# north to the hop framing and back (-0.505 ns against its budget, run 18).
+set west_pin_centres {
+  {clk rst_n}                    380.00
+  {in_valid in_ready in_data[*]} 1000.00
+}
 set east_pin_centre     750.00
 
 # -----------------------------------------------------------------------------
@@ -71,9 +78,12 @@ set supply_pitch         75.60
 # Routed nets of over 0.3 pF came out with 1.54 times the capacitance that
 # global routing estimated, and nets of 0.1 to 0.3 pF with 1.25 times
 # (run 16), mostly the west-to-east nets in the corridor. Repair splits
-# wires longer than 400 um, since a 2 mm wire on one buf_8 took 1.1 ns.
+# wires longer than 1,000 um, since a 2 mm wire on one buf_8 took 1.1 ns.
+# A bound of 400 um strung about 20 repeaters and 2.9 ns along one
+# crossing of the corridor, where the resizer's own optimum is 1,174 um
+# (RSZ-0065, run 18).
 set estimate_capacitance_slow   1.40
-set max_wire_length           400
+set max_wire_length          1000
 
 # -----------------------------------------------------------------------------
 # Placement
@@ -97,6 +107,19 @@ set fence_regions [dict create \
           [expr {$corridor_top + $partition_height}]] \
   east [list [expr {$die_width - $east_width - $east_gap + $macro_halo}] $core_margin \
           [expr {$die_width - $core_margin}] [expr {$corridor_top + $partition_height}]]]
+
+# Cells that global placement put in the east cluster, though the logic
+# that they feed lies west: the peak bin's register, which selects three
+# centres from the 512 bits of the configuration sets. In the east, each
+# path from it through that selection to the centre registers crossed the
+# die twice (-1.965 ns, run 18). Held in the west, the crossings are the
+# peak bin's way in and the selected centres' way out, each register to
+# register. Holding the centre registers there as well pulled the
+# frequency tracker's registers west and spread its multiplier along the
+# corridor (-40 ns at placement, trial of run 19).
+set region_cells [dict create west {
+  u_config_registers.selected_bin* u_config_registers.u_bin_gate.*
+}]
 
 # -----------------------------------------------------------------------------
 # Clock tree and repair

@@ -131,15 +131,26 @@ foreach name $buffers {
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
-# Input link and clock on the west edge, output link on the east edge
-foreach {side centre x} [list west $west_pin_centre 0.40 east $east_pin_centre [expr {$die_width - 0.40}]] {
-  set names [ports_in_order [dict get $pin_groups $side]]
+# Input link and clock on the west edge, in groups of their own, and the
+# output link on the east edge
+set side_groups [concat [lmap {patterns centre} $west_pin_centres {list $patterns $centre 0.40}] \
+  [list [list [dict get $pin_groups east] $east_pin_centre [expr {$die_width - 0.40}]]]]
+set west_placed {}
+foreach group $side_groups {
+  lassign $group patterns centre x
+  set names [ports_in_order $patterns]
+  if {$x < 1.0} {
+    lappend west_placed {*}$names
+  }
   set y [on_grid [expr {$centre - ([llength $names] - 1) * $side_pin_pitch / 2}] 0 0.42]
   foreach name $names {
     place_pin -pin_name $name -layer Metal3 -location [list $x $y] -pin_size {0.80 0.20} \
       -force_to_die_boundary
     set y [expr {$y + $side_pin_pitch}]
   }
+}
+if {[lsort $west_placed] ne [lsort [ports_in_order [dict get $pin_groups west]]]} {
+  utl::error FLW 42 "west pin groups do not place exactly the west ports"
 }
 
 # Scan pins on the south edge, at the corridor's west end

@@ -139,8 +139,11 @@ proc load_design {file} {
 # Repair puts repeaters on the straight line between a net's pins, which at
 # the top runs over the partitions, hundreds of microns from the nearest
 # row. The legalizer's search for 1,900 such cells had not ended after 13
-# minutes (top, run 17), so a cell that stands on no row is first moved
-# straight up or down to the nearest row that spans it.
+# minutes (top, run 17), so a cell that stands on no row is first moved to
+# the nearest point of a row that can hold it. Moving only straight up or
+# down had put a clock buffer whose sinks stood at the west region's east
+# edge, where the rows end at the keep-out ring, 930 um away on a corridor
+# row (top, run 18: 239 ps of clock slew).
 proc legalize {} {
   set block [ord::get_db_block]
   set rows [dict create]
@@ -156,26 +159,37 @@ proc legalize {} {
       continue
     }
     lassign [$inst getLocation] x y
-    set right [expr {$x + [[$inst getMaster] getWidth]}]
+    set width [[$inst getMaster] getWidth]
+    set right [expr {$x + $width}]
     set spans [expr {[dict exists $rows $y] ? [dict get $rows $y] : {}}]
     if {[lsearch -exact [lmap span $spans {expr {$x >= [lindex $span 0] && $right <= [lindex $span 1]}}] 1] >= 0} {
       continue
     }
     set best ""
+    set best_cost 0
     foreach level $levels {
+      set dy [expr {abs($level - $y)}]
+      if {$best ne "" && $dy >= $best_cost} {
+        if {$level > $y} {
+          break
+        }
+        continue
+      }
       foreach span [dict get $rows $level] {
         lassign $span low high
-        if {$x >= $low && $right <= $high &&
-            ($best eq "" || abs($level - $y) < abs($best - $y))} {
-          set best $level
+        if {$high - $low < $width} {
+          continue
         }
-      }
-      if {$best ne "" && $level > $y && $level - $y > abs($best - $y)} {
-        break
+        set nx [expr {min(max($x, $low), $high - $width)}]
+        set cost [expr {$dy + abs($nx - $x)}]
+        if {$best eq "" || $cost < $best_cost} {
+          set best [list $nx $level]
+          set best_cost $cost
+        }
       }
     }
     if {$best ne ""} {
-      $inst setLocation $x $best
+      $inst setLocation {*}$best
       incr moved
     }
   }
