@@ -17,6 +17,8 @@ module hop_estimator_tb;
   localparam logic [3:0] OP_VALID   = 4'h6;
   localparam logic [3:0] OP_LIMIT   = 4'h7;
   localparam logic [3:0] OP_TEST    = 4'h8;
+  localparam logic [3:0] OP_PULSE   = 4'h9;
+  localparam logic [3:0] OP_PACE    = 4'hA;
   localparam logic [3:0] OP_END     = 4'hF;
 
   localparam logic [3:0] KIND_END          = 4'hF;
@@ -38,6 +40,7 @@ module hop_estimator_tb;
   localparam int         HOP_LIMIT      = 4600;
   localparam int         LATENCY_LIMIT  = 561;
   localparam logic [7:0] STATUS_MASK    = 8'hFB;
+  localparam realtime    PULSE_WIDTH    = 1.0;
 
   // ---------------------------------------------------------------------------
   // Design under test
@@ -115,6 +118,8 @@ module hop_estimator_tb;
   logic [1:0]  ready_mode;
   logic        random_valid;
   int          figure_dwell_length;
+  int          pace_limit;
+  longint      ready_rise;
   logic        loaded;
 
   initial begin
@@ -125,6 +130,8 @@ module hop_estimator_tb;
     ready_mode          = 2'd0;
     random_valid        = 1'b0;
     figure_dwell_length = 0;
+    pace_limit          = 0;
+    ready_rise          = 0;
     correction_count    = 0;
     reply_count         = 0;
     loaded              = 1'b0;
@@ -339,6 +346,22 @@ module hop_estimator_tb;
           repeat (int'(argument)) next_cycle();
           rst_n = 1'b1;
         end
+        // The pulse ends before the next clock edge, so only the test-mode bypass
+        // carries it to the registers, which must all clear.
+        OP_PULSE: begin
+          in_valid = 1'b0;
+          while (cycle < ready_rise + longint'(argument))
+            next_cycle();
+          check_required();
+          if (verbose)
+            $display("cycle %0d: reset pulse", cycle);
+          segment = segment + 1;
+          rst_n   = 1'b0;
+          present(next_send(position + 1));
+          #(PULSE_WIDTH);
+          rst_n = 1'b1;
+        end
+        OP_PACE:    pace_limit = int'(argument);
         OP_READY:   ready_mode = argument[1:0];
         OP_VALID:   random_valid = argument[0];
         OP_TEST:    test_mode = argument[0];
@@ -369,6 +392,7 @@ module hop_estimator_tb;
   logic [63:0] previous_out_data;
   logic [7:0]  previous_out_status;
   logic        previous_in_ready;
+  int          sample_wait;
 
   longint      samples_accepted;
   int          hops_accepted;
@@ -391,6 +415,7 @@ module hop_estimator_tb;
     previous_out_data     = 64'd0;
     previous_out_status   = 8'd0;
     previous_in_ready     = 1'b0;
+    sample_wait           = 0;
     samples_accepted      = 0;
     hops_accepted         = 0;
     corrections_presented = 0;
@@ -484,6 +509,16 @@ module hop_estimator_tb;
       end
 
       if (rst_n && reset_seen) begin
+
+        // Bank release and input pace
+        if (in_ready && !previous_in_ready)
+          ready_rise = cycle;
+        if (pace_limit > 0 && in_valid && !in_ready && in_data[23:22] == 2'b00)
+          sample_wait++;
+        else
+          sample_wait = 0;
+        if (sample_wait == pace_limit + 1)
+          fail($sformatf("sample word %06h waited over %0d cycles for in_ready", in_data, pace_limit));
 
         // Bank release in a backlogged workload
         if (figure_dwell_length > 0 && in_ready && !previous_in_ready && since_release > RELEASE_CYCLES

@@ -28,6 +28,8 @@ OP_FIGURES = 0x5
 OP_VALID   = 0x6
 OP_LIMIT   = 0x7
 OP_TEST    = 0x8
+OP_PULSE   = 0x9
+OP_PACE    = 0xA
 OP_END     = 0xF
 
 READY_LOW    = 0
@@ -45,6 +47,10 @@ OVERRUN = 1 << 2
 HOP_CYCLES     = 4600
 LATENCY_CYCLES = 600
 RESET_CYCLES   = 6
+
+# The last pass start of a backlogged hop is on the partition pins 4,272 - 166 cycles after the
+# previous hop's bank release, and in the sequencer's launch stage one cycle earlier.
+LAST_LAUNCH_AFTER_RELEASE = 4272 - 167
 
 # -----------------------------------------------------------------------------
 # Input words
@@ -168,6 +174,15 @@ class Run:
         self.models.append(HopEstimator())
         self.cycles += cycles + LATENCY_CYCLES
 
+    def pulse(self, after):
+        """Reset pulse shorter than a clock period, a given number of cycles after the last rise of in_ready."""
+        self.operation(OP_PULSE, after)
+        self.models.append(HopEstimator())
+        self.cycles += after + LATENCY_CYCLES
+
+    def pace(self, limit):
+        self.operation(OP_PACE, limit)
+
     def settle(self, cycles):
         """Idle long enough that every word so far must have left before a later reset."""
         self.idle(cycles)
@@ -265,7 +280,21 @@ def reset_mid_hop():
     run.send(cut[100:])
     for _ in range(2):
         run.hop(delay=12.4, doppler=-700)
-    require(len(run.dwells(0)) == 1 and len(run.dwells(1)) == 1, run, "one dwell on each side of the reset")
+
+    # Test mode again, and a pulse between two clock edges as the last pass of a backlogged hop is launched
+    run.test_mode(True)
+    for _ in range(3):
+        run.hop(delay=-20.3, doppler=-1100)
+    run.pulse(LAST_LAUNCH_AFTER_RELEASE)
+
+    # Both sample banks must be free again, so no waiting hop is held past one hop time
+    run.pace(HOP_CYCLES)
+    for _ in range(4):
+        run.hop(delay=30.8, doppler=700)
+    require(len(run.dwells(0)) == 1 and len(run.dwells(1)) == 2, run,
+            "one dwell on each side of the reset, and one that the pulse cuts")
+    require(len(run.dwells(2)) == 2 and all(dwell["detected"] for dwell in run.dwells(2)), run,
+            "two locked dwells after the pulse")
     require(8 <= run.dwells(0)[0]["peak_bin"] < 12, run, "the test-mode dwell must peak in correlator_2")
     require(run.dwells(1)[0]["detected"] and not run.dwells(1)[0]["hop_error"], run, "the resumed dwell must lock")
     return run
@@ -356,8 +385,17 @@ def config_straddle():
     # Dwell 3 keeps set B
     for _ in range(2):
         run.hop(**signal_b)
+
+    # Dwell 4 takes set C with a power shift of 3, and its peak passes the threshold only unshifted
+    run.send(write(POWER_SHIFT, 3), write(THRESHOLD, 18), write(COMMIT, 1))
+    for _ in range(2):
+        run.hop(delay=-41.7, doppler=-880, amplitude=30)
     dwells = run.dwells()
-    require(len(dwells) == 4, run, "four dwells expected")
+    require(len(dwells) == 5, run, "five dwells expected")
+    require(dwells[4]["set"]["centres"] == set_c and dwells[4]["peak_bin"] < 4, run,
+            "dwell 4 must take set C and peak in correlator_0")
+    require(not dwells[4]["detected"] and dwells[4]["peak"] << 3 >= 18 << 16, run,
+            "dwell 4 must miss the threshold by its power shift alone")
     expected_sets = [set_a, set_a, set_b, set_b]
     expected_bins = [14, 14, 4, 4]
     for dwell, wanted, place in zip(dwells, expected_sets, expected_bins):
