@@ -209,6 +209,62 @@ set latest [tcl::mathfunc::max {*}[lmap {key entry} $groups {lindex $entry 0}]]
 estimate_parasitics -placement
 set estimated [trim_groups $trim_budget]
 
+# Clock sinks far from their driver
+# Registers that legalization left on a corridor row share a leaf net with
+# others in the west region, and the wire between them broke the clock slew
+# limit at the typical corner (218 ps against 150 ps over 1,140 um, run 19).
+# Every non-buffer load farther than clock_sink_reach from its driver moves
+# behind a buffer at the centre of those loads. The pads below then count
+# its delay in.
+set clock_sink_reach 600.0
+set reach_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set reach_count 0
+foreach net [$trim_block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [trim_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [trim_centre $driver] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {$iterm eq $driver || [$master isBlock] || [regexp {^sg13g2_(buf|inv)_\d+$} [$master getName]]} {
+      continue
+    }
+    lassign [trim_centre $iterm] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $clock_sink_reach * $trim_dbu} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $far {
+    lassign [trim_centre $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set inst [odb::dbInst_create $trim_block $reach_buffer "clk_reach_$reach_count"]
+  set output [odb::dbNet_create $trim_block "clk_reach_${reach_count}_net"]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $output
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  $inst setPlacementStatus PLACED
+  puts "Clock reach: [llength $far] loads of [$net getName] behind clk_reach_$reach_count"
+  incr reach_count
+}
+
 set wanted [dict create]
 set chains [dict create]
 dict for {key entry} $groups {

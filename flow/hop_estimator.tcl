@@ -150,10 +150,11 @@ set setup_repair_moves    sizeup,swap,split
 
 # Leaf groups are trimmed after routing in steps of one pad buffer
 # (0.125 ns at the slow corner), and each sample-buffer SRAM is left
-# 0.30 ns ahead of the latest group, within the skew limit, for its read
-# path's sake.
+# 0.20 ns ahead of the latest group for its read path's sake. With 0.30 ns
+# the whole domain spread over 0.609 ns against 0.6 ns, and the read path
+# had 0.83 ns to spare (run 19).
 set clock_pad_delay       0.125
-set sram_clock_lead       0.30
+set sram_clock_lead       0.20
 
 # -----------------------------------------------------------------------------
 # Routing
