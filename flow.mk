@@ -189,8 +189,10 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/stamps/route
 	$(call run_stage,route,THREADS=$(ROUTE_THREADS) $(ROUTE_OPENROAD) flow/route.tcl)
 
 # Timing repair on the routed database, with the extraction in a session
-# of its own. The top also trims its clock there.
-ECO_INPUTS = flow/eco.tcl $(FLOW_COMMON) $(if $(BLOCK_VIEWS),flow/clock_trim.tcl $(PARTITION_LATENCY_FILE))
+# of its own. The top also trims its clock there, and mends the hold
+# misses that the extraction of the ECO's result shows.
+ECO_INPUTS = flow/eco.tcl $(FLOW_COMMON) \
+  $(if $(BLOCK_VIEWS),flow/clock_trim.tcl flow/eco_hold.tcl $(PARTITION_LATENCY_FILE))
 
 $(BUILD_DIR)/stamps/eco: FORCE $(BUILD_DIR)/6_route.odb
 	$(call stamp,$(BUILD_DIR)/6_route.odb $(ECO_INPUTS),$(ROUTE_SETTINGS))
@@ -198,6 +200,8 @@ $(BUILD_DIR)/stamps/eco: FORCE $(BUILD_DIR)/6_route.odb
 $(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/stamps/eco
 	$(call run_stage,eco_extract,ECO_STEP=extract $(ROUTE_OPENROAD) flow/eco.tcl)
 	$(call run_stage,eco,THREADS=$(ROUTE_THREADS) ECO_STEP=repair $(ROUTE_OPENROAD) flow/eco.tcl)
+	$(if $(BLOCK_VIEWS),$(call run_stage,eco_hold_extract,ECO_STEP=hold_extract $(ROUTE_OPENROAD) flow/eco_hold.tcl))
+	$(if $(BLOCK_VIEWS),$(call run_stage,eco_hold,THREADS=$(ROUTE_THREADS) ECO_STEP=hold $(ROUTE_OPENROAD) flow/eco_hold.tcl))
 
 $(BUILD_DIR)/stamps/final: FORCE $(BUILD_DIR)/6_eco.odb
 	$(call stamp,$(BUILD_DIR)/6_eco.odb flow/final.tcl $(FLOW_COMMON),$(ROUTE_SETTINGS))

@@ -194,6 +194,39 @@ proc trim_extend {pads loads count} {
   return $pads
 }
 
+# The chain of pads ahead of a group's loads, first pad first
+proc trim_chain {loads} {
+  set inst [[lindex $loads 0] getInst]
+  set chain {}
+  if {[string match clk_trim_* [$inst getName]]} {
+    while {$inst ne ""} {
+      lappend chain $inst
+      set next ""
+      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[string match clk_trim_* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+          set next [$iterm getInst]
+        }
+      }
+      set inst $next
+    }
+    return $chain
+  }
+  set net [[lindex $loads 0] getNet]
+  while {1} {
+    set driver [trim_driver $net]
+    if {$driver eq "" || ![string match clk_trim_* [[$driver getInst] getName]]} {
+      return $chain
+    }
+    set chain [linsert $chain 0 [$driver getInst]]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# A later stage reads only the procedures above
+if {[info exists trim_procs_only]} {
+  return
+}
+
 set handle [open $::env(PARTITION_LATENCY_FILE)]
 set trim_budget [string trim [read $handle]]
 close $handle
