@@ -19,7 +19,9 @@ specification.
 ==============================
 
 The block is 3,830 x 1,532 um (5.868 mm2). The input link, clk and rst_n are
-on the west edge, so that the channelizer can abut the block. The output link is on the east edge and crosses the die to the
+on the west edge, so that the channelizer can abut the block. clk and rst_n are
+centred 380 um above the south edge, and the input link's pins at 1,000 um, at
+a pitch of 4.2 um. The output link is on the east edge and crosses the die to the
 dehop NCO. Scan ports are on the south edge. The block uses routing layers up to
 TopMetal2, and its supply straps on TopMetal2 are the supply pins (VDD, VSS).
 
@@ -27,8 +29,8 @@ TopMetal2, and its supply straps on TopMetal2 are the supply pins (VDD, VSS).
 =========================
 
 The block's constraints assume the outside delays below, counted from the mean
-clock arrival at the block's registers, which is 3.41 ns after the clk pin at
-the slow corner and 1.51 ns at the fast corner (run 18). Drivers and loads are
+clock arrival at the block's registers, which is 3.31 ns after the clk pin at
+the slow corner and 1.45 ns at the fast corner (run 19). Drivers and loads are
 those of the sign-off configuration.
 
 .. table:: Boundary budgets

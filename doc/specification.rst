@@ -403,8 +403,15 @@ the partitions' registers). After routing, the ECO stage therefore measures the
 extracted arrivals of each leaf group at the slow corner: the registers behind
 one clock gate, those on a tap's own tree, each SRAM clock pin and each
 partition. Each group is padded with sg13g2_buf_4 (about 0.125 ns each) towards
-the latest group's mean, and each sample-buffer SRAM towards 0.30 ns before it,
-which keeps its read path's margin within the skew limit.
+the latest group's mean, and each sample-buffer SRAM towards 0.20 ns before it,
+which keeps its read path's margin within the skew limit. A pad's delay depends
+on where legalization puts it (0.11 to 0.25 ns at the slow corner in run 18),
+so each group's change is measured on placement estimates and corrected a pad
+at a time. A clock load more than 600 um from its driver gets a buffer of its
+own first. Once the ECO's result is routed, it is extracted again, each group
+more than 0.09 ns off the partitions' latest mean loses or gains up to two
+pads, and every endpoint within 0.05 ns of a hold miss gets a buffer ahead of
+its pin (run 19).
 
 .. table:: Clock budgets at the slow corner
 
@@ -420,7 +427,7 @@ which keeps its read path's margin within the skew limit.
 The partition's latency budget is the mean arrival from its clk pin to its
 registers on the routed partition at the slow corner, measured without a
 driving cell on clk. It was 1.36 ns on the first routed partition (run 08), and
-each build writes its own value with its views (1.304 ns in run 17). The top's tree must deliver the clock to
+each build writes its own value with its views (1.306 ns in run 19). The top's tree must deliver the clock to
 each partition's clk pin so that the partition's registers arrive with the
 top's own, and every placement must see the partition within 0.2 ns of that
 budget.
@@ -543,6 +550,14 @@ the corridor holds only repeaters and the clock trunk.
    east         3,500 to 3,830     full height     readout capture, search, discriminators,
                                                    loops, output link, out_* pins
    ===========  =================  ==============  ==============================================
+
+On the west edge, clk and rst_n are centred 380 um above the die's south edge,
+where the clock trunk starts, and the input link's pins (in_valid, in_ready,
+in_data) are centred at 1,000 um, just below the sample-buffer SRAMs. The
+input link's hop framing serves the SRAMs' pins, and in_ready's path from the
+link's pins at 380 um ran there and back (run 18). The peak bin's register is
+held in the west region during placement, beside the selection of centres
+that it drives (run 19).
 
 7. Power grid
 =============

@@ -36,4 +36,9 @@ that of the detailed router. A dash marks a figure that the stage does not give.
    16   hop_estimator  sign-off   -1.549    -         +0.089     0         -    no DRC, 429,273 um2
    17   correlator     sign-off   +0.424    -         +0.028     0         0    SIGNOFF PASS, 384,787 um2
    18   hop_estimator  sign-off   -1.965    -         -0.094     0         0    DRC, LVS, IR passed, 585,911 um2
+   19   correlator     sign-off   +0.553    -         +0.030     0         0    SIGNOFF PASS, 385,337 um2
+   19a  hop_estimator  sign-off   +0.827    -         +0.038     0         0    clock slew 218 ps, skew 0.609 ns
+   19b  hop_estimator  sign-off   +0.349    -         -0.042     0         0    two scan hold misses
+   19c  hop_estimator  sign-off   +0.349    -         +0.035     0         0    SIGNOFF PASS, skew 0.701 ns
+   19d  hop_estimator  sign-off   +0.368    -         +0.088     0         0    SIGNOFF PASS, skew 0.466 ns
    ===  =============  =========  ========  ========  =========  ========  ===  ===================================

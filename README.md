@@ -22,52 +22,50 @@ and the supply straps of both levels. The second shows the routed partition
 above MX, the SRAM read registers in the row between them, and the lane array
 below. Both pictures are made by flow/picture.py from the GDS.
 
-**Status: not signed off.** The RTL is frozen (doc/specification.rst, section
-10). The partition is signed off: the whole sign-off command reported SIGNOFF
-PASS on it (run 17). The top has been through the whole sign-off command
-(run 18), DRC and LVS included. It misses setup by 1.97 ns on 50 paths that
-cross the die twice (the peak bin to the centre-frequency registers, and
-configuration reads), the in_ready budget by 0.51 ns, hold by 0.094 ns on two
-endpoints, and the clock slew limit at the typical corner on 32 registers. Of
-the project's own checks, scan shift, the four-state reset simulation,
-insertion, partition latency, hold buffers, lockstep and every flat port budget
-pass, and flat timing (the same top paths) and skew (0.90 ns) fail. Every open
-item stands in signoff/pending with its figure.
+**Status: signed off at run 19.** The RTL is frozen (doc/specification.rst,
+section 10). The whole sign-off command reports SIGNOFF PASS on the partition
+and on the top, built by make from this repository (run 19), and every project
+check passes: flat timing of both levels in both modes, scan shift through
+every chain, the four-state reset simulation, insertion, whole-domain skew,
+partition latency, utilization, channels, hold buffers, lockstep and the
+correction latency. signoff/pending is empty. The top's DRC ran without the
+kit's extra rules, as a release runs it above 10,000 cells, and the stricter
+antenna deck for partition-edge nets was not run.
 
 ## Targets and results
 
 The table gives each target with its measured figure and the run that gave
-it. Runs are recorded in runs/. Runs 17 and 18 were made with the flow of
-commit fb48006. The top's DRC was run without the kit's extra rules, as a release
-runs it above 10,000 cells.
+it. Runs are recorded in runs/. Run 19 was made with the flow of commit
+60ccb55 (the top's build d).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| hop time (throughput) | at most 4,600 cycles | 4,272 cycles | sign-off bench, runs 17 and 18 |
-| correction latency | at most 561 cycles | 552 cycles | sign-off bench, run 18 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS | run 17 |
-| partition setup slack, slow | 0 ns | +0.424 ns | run 17 |
-| partition hold slack | 0 ns | +0.028 ns | run 17 |
-| partition IR drop | at most 2.0% | 0.05% | run 17 |
-| partition utilization | 52% | 52.9% | make checks, run 18 |
-| partition clock latency budget | one value | 1.304 ns in this build | run 17 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN (slack and clock slew open) | run 18 |
-| top setup slack, slow | 0 ns | -1.965 ns (50 endpoints) | run 18 |
-| top hold slack | 0 ns | -0.094 ns slow, -0.015 ns fast (2 endpoints) | run 18 |
-| top IR drop | at most 1.0% | 0.07% | run 18 |
-| top DRC | clean | clean, 590 rules, partitions and SRAMs as black boxes | run 18 |
-| top LVS | clean | clean, partitions as black boxes | run 18 |
-| flat timing, both levels | met, with port budgets | setup -1.965 ns, hold -0.094 ns, every port budget met | make checks, run 18 |
-| clock insertion | at most 5.1 ns | 4.003 ns | make checks, run 18 |
-| skew, whole domain | at most 0.6 ns | 0.904 ns slow, 0.469 ns fast | make checks, run 18 |
-| partition latency in all four placements | within 0.2 ns of the budget | within 0.038 ns | make checks, run 18 |
-| channels between partitions | at most 25 um | 20.16 um | make checks, run 18 |
+| hop time (throughput) | at most 4,600 cycles | 4,272 cycles | sign-off bench, run 19 |
+| correction latency | at most 561 cycles | 552 cycles | sign-off bench, run 19 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS | run 19 |
+| partition setup slack, slow | 0 ns | +0.553 ns | run 19 |
+| partition hold slack | 0 ns | +0.030 ns | run 19 |
+| partition IR drop | at most 2.0% | 0.05% | run 19 |
+| partition utilization | 52% | 53.0% | make checks, run 19 |
+| partition clock latency budget | one value | 1.306 ns in this build | run 19 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS | run 19 |
+| top setup slack, slow | 0 ns | +0.368 ns | run 19 |
+| top hold slack | 0 ns | +0.088 ns | run 19 |
+| top clock slew, typ | at most 150 ps | 65.3 ps | run 19 |
+| top IR drop | at most 1.0% | 0.05% | run 19 |
+| top DRC | clean | clean, 590 rules, partitions and SRAMs as black boxes | run 19 |
+| top LVS | clean | clean, partitions as black boxes | run 19 |
+| flat timing, both levels | met, with port budgets | setup +0.388 ns, hold +0.081 ns, every port budget met | make checks, run 19 |
+| clock insertion | at most 5.1 ns | 3.593 ns | make checks, run 19 |
+| skew, whole domain | at most 0.6 ns | 0.466 ns slow, 0.277 ns fast | make checks, run 19 |
+| partition latency in all four placements | within 0.2 ns of the budget | within 0.038 ns | make checks, run 19 |
+| channels between partitions | at most 25 um | 20.16 um | make checks, run 19 |
 | top outline | 2.5:1 | 3,830 x 1,532 um, 5.868 mm2 | top floorplan, run 10 |
-| scan chains | at most 1,300 flops | 12 x 990 at the top (a partition chain, a latch and 256 own flops), 3 x 734 a partition | scan shift, run 18 |
-| hold buffers | under 8% of cell area | 4.31% top, 1.66% partition | make checks, run 18 |
-| lockstep broadcast and readout | same cycle | 0 faults in the flat cone check | make checks, run 18 |
-| mutants caught | within the bars | passed at both levels | sign-off mutants, runs 17 and 18 |
-| coverage | 90% of lines and branches | passed at both levels | sign-off coverage, runs 17 and 18 |
+| scan chains | at most 1,300 flops | 12 x 990 at the top (a partition chain, a latch and 256 own flops), 3 x 734 a partition | scan shift, run 19 |
+| hold buffers | under 8% of cell area | 5.27% top, 1.77% partition | make checks, run 19 |
+| lockstep broadcast and readout | same cycle | 0 faults in the flat cone check | make checks, run 19 |
+| mutants caught | within the bars | 96.7% and 90% (control) at the top, 93.3% and 80% in the partition | sign-off mutants, run 19 |
+| coverage | 90% of lines and branches | passed at both levels | sign-off coverage, run 19 |
 
 ## Use
 
