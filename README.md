@@ -29,8 +29,9 @@ check passes: flat timing of both levels in both modes, scan shift through
 every chain, the four-state reset simulation, insertion, whole-domain skew,
 partition latency, utilization, channels, hold buffers, lockstep and the
 correction latency. signoff/pending is empty. The top's DRC ran without the
-kit's extra rules, as a release runs it above 10,000 cells, and the stricter
-antenna deck for partition-edge nets was not run.
+kit's extra rules, as a release runs it above 10,000 cells. The kit's antenna
+deck, changed so that no protection diode is counted, was run by hand on the
+top's GDS with the partitions merged and reported no item.
 
 ## Targets and results
 
