@@ -208,5 +208,5 @@ Not checked
 The top's DRC ran without the kit's extra rules, as a release runs it above
 10,000 cells. Sign-off reads no antenna values in the partition's abstract,
 so the kit's antenna deck was also run by hand on build d's GDS, with the
-partitions merged and no protection diode counted (one hour). It reported no
+partitions merged and no protection diode counted (34 minutes). It reported no
 item. That run is not part of make.
