@@ -10,10 +10,17 @@ export TMPDIR    := /tmp
 PYTHON  ?= /usr/bin/python3
 THREADS ?= 4
 SIGNOFF  = signoff run -j $(THREADS)
+
+# make signoff runs the command at its own thread count, with the flags
+# given here: --record writes runs/signoff.csv, and make release adds
+# --release.
+SIGNOFF_THREADS ?= 12
+SIGNOFF_FLAGS   ?=
+SIGNOFF_LEVEL    = signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 LEVELS   = correlator hop_estimator
 
 .PHONY: test test-function test-partition-flow test-early cases checks \
-        synth place views signoff clean
+        synth place views signoff release clean
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -41,7 +48,7 @@ test-early:
 include checks.mk
 
 # Run with -k, so that one failing check does not hide the others
-checks: flat-timing scan-shift reset-xsim targets
+checks: flat-timing scan-shift reset-xsim targets antenna-strict
 
 # -----------------------------------------------------------------------------
 # Generated test cases
@@ -70,12 +77,20 @@ views:
 # -----------------------------------------------------------------------------
 # A failing check does not stop the others: the run's verdicts are collected
 # and the target fails at the end if any did.
+# The stricter antenna deck runs beside the sign-off runs.
 signoff: views
+	@mkdir -p $(CHECKS_DIR)
 	status=0; \
-	$(SIGNOFF) signoff/correlator.toml || status=1; \
-	$(SIGNOFF) signoff/hop_estimator.toml || status=1; \
+	$(MAKE) --no-print-directory $(ANTENNA_REPORT) > $(CHECKS_DIR)/antenna_run.log 2>&1 & antenna=$$!; \
+	$(SIGNOFF_LEVEL) signoff/correlator.toml || status=1; \
+	$(SIGNOFF_LEVEL) signoff/hop_estimator.toml || status=1; \
+	wait $$antenna || { tail -5 $(CHECKS_DIR)/antenna_run.log; status=1; }; \
 	$(MAKE) -k --no-print-directory checks || status=1; \
 	exit $$status
+
+# The release: the same build, with the command's release bars, recorded.
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS) signoff)

@@ -14,7 +14,7 @@ CHECK_STAGE ?= final
 STA          = sta -no_init -no_splash -exit
 OPENROAD_RUN = openroad -no_init -no_splash -exit
 
-.PHONY: flat-timing scan-shift reset-xsim targets
+.PHONY: flat-timing scan-shift reset-xsim targets antenna-strict
 
 # -----------------------------------------------------------------------------
 # Views by stage
@@ -110,3 +110,18 @@ reset-xsim: $(CHECK_VIEWS)
 # Reads the clock and boundary reports of flat-timing, which runs first.
 targets:
 	$(PYTHON) scripts/check_targets.py --stage $(CHECK_STAGE) --reports $(FLAT_TIMING_DIR)
+
+# -----------------------------------------------------------------------------
+# Antennas across the partition edge
+# -----------------------------------------------------------------------------
+# A stricter copy of the kit's antenna deck on the top's GDS, partitions
+# merged. The deck takes about half an hour, so make signoff starts the
+# report beside the sign-off runs, and the check judges it.
+ANTENNA_REPORT  = $(CHECKS_DIR)/antenna/hop_estimator.lyrdb
+ANTENNA_THREADS ?= 2
+
+$(ANTENNA_REPORT): build/hop_estimator/6_final.gds scripts/antenna_strict.py
+	$(PYTHON) scripts/antenna_strict.py --run-only --gds $< --report $@ --threads $(ANTENNA_THREADS)
+
+antenna-strict: $(ANTENNA_REPORT)
+	$(PYTHON) scripts/antenna_strict.py --judge --report $<

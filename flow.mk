@@ -174,7 +174,7 @@ export ROUTE_ITERATIONS      ?= 64
 # The top's clock plan pads its partition branches to the partition's
 # latency budget.
 export PARTITION_LATENCY_FILE = $(PARTITION_DIR)/clock_latency_budget.txt
-CTS_INPUTS = flow/cts.tcl $(FLOW_COMMON) $(if $(BLOCK_VIEWS),flow/clock_plan.tcl $(PARTITION_LATENCY_FILE))
+CTS_INPUTS = flow/cts.tcl flow/hold_record.tcl $(FLOW_COMMON) $(if $(BLOCK_VIEWS),flow/clock_plan.tcl $(PARTITION_LATENCY_FILE))
 
 $(BUILD_DIR)/stamps/cts: FORCE $(BUILD_DIR)/4_place.odb
 	$(call stamp,$(BUILD_DIR)/4_place.odb $(CTS_INPUTS),$(ROUTE_SETTINGS))
@@ -183,7 +183,7 @@ $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/stamps/cts
 	$(call run_stage,cts,THREADS=$(ROUTE_THREADS) $(ROUTE_OPENROAD) flow/cts.tcl)
 
 $(BUILD_DIR)/stamps/route: FORCE $(BUILD_DIR)/5_cts.odb
-	$(call stamp,$(BUILD_DIR)/5_cts.odb flow/route.tcl $(FLOW_COMMON),$(ROUTE_SETTINGS))
+	$(call stamp,$(BUILD_DIR)/5_cts.odb flow/route.tcl flow/hold_record.tcl $(FLOW_COMMON),$(ROUTE_SETTINGS))
 
 $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/stamps/route
 	$(call run_stage,route,THREADS=$(ROUTE_THREADS) $(ROUTE_OPENROAD) flow/route.tcl)
@@ -191,7 +191,7 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/stamps/route
 # Timing repair on the routed database, with the extraction in a session
 # of its own. The top also trims its clock there, and mends the hold
 # misses that the extraction of the ECO's result shows.
-ECO_INPUTS = flow/eco.tcl $(FLOW_COMMON) \
+ECO_INPUTS = flow/eco.tcl flow/hold_record.tcl $(FLOW_COMMON) \
   $(if $(BLOCK_VIEWS),flow/clock_trim.tcl flow/eco_hold.tcl $(PARTITION_LATENCY_FILE))
 
 $(BUILD_DIR)/stamps/eco: FORCE $(BUILD_DIR)/6_route.odb
@@ -238,10 +238,15 @@ $(BUILD_DIR)/6_final.png: $(BUILD_DIR)/6_final.gds flow/picture.py
 # loaded takes the slow clock-to-output. The slow session also writes the
 # partition's clock latency budget.
 $(BUILD_DIR)/stamps/abstract: FORCE $(BUILD_DIR)/6_final.odb
-	$(call stamp,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/abstract.tcl $(FLOW_COMMON) $(MACRO_TYP_LIBS),$(STAGE_SETTINGS))
+	$(call stamp,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/6_final.def flow/abstract.tcl flow/lef_antenna.py $(FLOW_COMMON) $(MACRO_TYP_LIBS),$(STAGE_SETTINGS))
 
+# The abstract writer leaves out each pin's gate and diffusion area, which
+# the level above needs for its antenna check and repair: lef_antenna.py
+# adds them from the routed DEF and the cells' LEFs.
 $(BUILD_DIR)/views/$(LEVEL).lef: $(BUILD_DIR)/stamps/abstract
 	$(call run_stage,abstract_lef,CORNER=slow VIEW=lef $(OPENROAD) flow/abstract.tcl)
+	$(call run_stage,abstract_antenna,python3 flow/lef_antenna.py --lef $@ --def $(BUILD_DIR)/6_final.def \
+	  --cell-lefs $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS) --report $(REPORTS_DIR)/abstract_antenna.rpt)
 
 $(BUILD_DIR)/views/$(LEVEL)_%.lib: $(BUILD_DIR)/stamps/abstract
 	$(call run_stage,abstract_$*,CORNER=$* VIEW=lib $(OPENROAD) flow/abstract.tcl)

@@ -2,6 +2,7 @@
 # cts.tcl: clock tree, timing repair and legalization
 # -----------------------------------------------------------------------------
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] hold_record.tcl]
 
 load_design $results/4_place.odb
 estimate_parasitics -placement
@@ -49,7 +50,9 @@ if {$::env(REPAIR_SETUP)} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_moves
   unset_case_analysis $scan_controls
 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+record_hold_cells cts "repair_timing -hold" {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+}
 
 legalize
 optimize_mirroring

@@ -9,6 +9,7 @@
 # reports the result.
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] hold_record.tcl]
 
 load_design $results/6_route.odb
 
@@ -88,7 +89,9 @@ set scan_controls [get_ports {scan_en test_mode}]
 set_case_analysis 0 $scan_controls
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning {*}$setup_moves
 unset_case_analysis $scan_controls
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffers
+record_hold_cells eco "repair_timing -hold" {
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffers
+}
 foreach inst $locked {
   if {[[$inst getMaster] getName] ne [lindex [dict get $before [$inst getName]] 0]} {
     $inst setPlacementStatus PLACED

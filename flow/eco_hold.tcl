@@ -10,6 +10,7 @@
 # slack allows. Only the changed nets are routed.
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] hold_record.tcl]
 
 load_design $results/6_eco.odb
 
@@ -128,29 +129,31 @@ proc setup_slack {pin} {
 }
 
 set count 0
-for {set round 0} {$round < 4} {incr round} {
-  set endpoints [hold_endpoints $hold_margin]
-  set mended 0
-  dict for {pin slack} $endpoints {
-    set setup [setup_slack $pin]
-    puts $report [format "%-64s %5d %8.3f %8.3f" $pin $round $slack $setup]
-    if {$setup < $setup_reserve} {
-      continue
+record_hold_cells eco_hold "insert_buffer at endpoints within $hold_margin ns of hold" {
+  for {set round 0} {$round < 4} {incr round} {
+    set endpoints [hold_endpoints $hold_margin]
+    set mended 0
+    dict for {pin slack} $endpoints {
+      set setup [setup_slack $pin]
+      puts $report [format "%-64s %5d %8.3f %8.3f" $pin $round $slack $setup]
+      if {$setup < $setup_reserve} {
+        continue
+      }
+      set term [sta::sta_to_db_pin [get_pins $pin]]
+      if {$term eq "NULL" || [[[$term getInst] getMaster] isBlock]} {
+        continue
+      }
+      lassign [[$term getInst] getLocation] x y
+      insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin] \
+        -buffer_name hold_mend_$count -net_name hold_mend_${count}_net \
+        -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] \
+                        [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+      incr count
+      incr mended
     }
-    set term [sta::sta_to_db_pin [get_pins $pin]]
-    if {$term eq "NULL" || [[[$term getInst] getMaster] isBlock]} {
-      continue
+    if {!$mended} {
+      break
     }
-    lassign [[$term getInst] getLocation] x y
-    insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin] \
-      -buffer_name hold_mend_$count -net_name hold_mend_${count}_net \
-      -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] \
-                      [expr {double($y) / [$block getDbUnitsPerMicron]}]]
-    incr count
-    incr mended
-  }
-  if {!$mended} {
-    break
   }
 }
 set remaining [hold_endpoints 0.0]

@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] hold_record.tcl]
 
 load_design $results/5_cts.odb
 
@@ -11,10 +12,11 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 # -----------------------------------------------------------------------------
 # Partition edge diodes
 # -----------------------------------------------------------------------------
-# The partition's abstract carries no antenna areas, so check_antennas
-# cannot see a long top wire that ends on a partition gate. Each input pin
-# of a partition, and each gate that a partition drives, gets a diode
-# beside it.
+# A long top wire that ends on a partition gate breaks the antenna rule in
+# the merged GDS unless a diode stands near the partition's edge. Each input
+# pin of a partition, and each gate that a partition drives, gets a diode
+# beside it. The partition's abstract carries the gate and diffusion area
+# behind each pin, so that check_antennas at the top judges these nets too.
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
 set diode   [[ord::get_db] findMaster $antenna_diode]
@@ -142,13 +144,17 @@ if {$setup_missed || $hold_missed} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 {*}$setup_moves
     unset_case_analysis $scan_controls
   }
-  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 20
+  record_hold_cells route "repair_timing -hold" {
+    repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 20
+  }
   legalize
   global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
   estimate_parasitics -global_routing
   set_case_analysis 0 $scan_controls
   report_stage_timing $reports/route_global_repair.rpt
   unset_case_analysis $scan_controls
+} else {
+  record_hold_cells route "not run, since setup and hold met their margins at global route" {}
 }
 
 # -----------------------------------------------------------------------------

@@ -28,8 +28,14 @@ CHANNEL_MAX_UM = 25.0
 HOLD_BUFFER_MAX_PCT = 8.0
 CORRECTION_LATENCY_MAX = 561
 
-# repair_timing -hold names every buffer that it inserts hold<N>.
-HOLD_BUFFER_PREFIX = "hold"
+# Every flow step that mends hold lists the cells that it placed in
+# reports/hold_cells_STEP.txt (flow/hold_record.tcl), whatever their names:
+# repair_timing -hold names its buffers hold<N>, and the top's hold mending
+# hold_mend_<N>. A placed database has no hold step behind it yet.
+HOLD_STEPS = {
+    "final": {PARTITION: ("cts", "route", "eco"), TOP: ("cts", "route", "eco", "eco_hold")},
+    "place": {PARTITION: (), TOP: ()},
+}
 
 INPUT_PINS = re.compile(r"^(broadcast_\w+|readout_enable|readout_bank|readout_address)(\[\d+\])?$")
 OUTPUT_PINS = re.compile(r"^(readout_valid|readout_data)(\[\d+\])?$")
@@ -220,16 +226,39 @@ def channels(target, dump):
     target.note = "channels " + ", ".join(f"{gap:.2f}" for gap in gaps)
 
 
-def hold_buffers(target, dump):
+def read_hold_lists(level, stage):
+    """Names of the cells that the hold steps of a level placed, by step."""
+    placed = {}
+    for step in HOLD_STEPS[stage][level]:
+        path = ROOT / f"build/{level}/reports/hold_cells_{step}.txt"
+        if not path.is_file():
+            raise NotMeasured(f"not measured: no list of the {step} step's hold cells ({shown(path)})")
+        names = set()
+        for line in path.read_text().splitlines():
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 2:
+                raise NotMeasured(f"not measured: unparsed line in {shown(path)}: {line}")
+            names.add(fields[0])
+        placed[step] = names
+    return placed
+
+
+def hold_buffers(target, dump, level, stage):
     units, _, instances = dump
-    cells = [(name, width * height) for name, _, kind, width, height, _ in instances
-             if kind.startswith("CORE") and not kind.startswith(PHYSICAL_ONLY)]
-    total = sum(area for _, area in cells)
-    hold = [area for name, area in cells if re.fullmatch(HOLD_BUFFER_PREFIX + r"\d+", name)]
-    value = 100.0 * sum(hold) / total
+    cells = {name: width * height for name, _, kind, width, height, _ in instances
+             if kind.startswith("CORE") and not kind.startswith(PHYSICAL_ONLY)}
+    total = sum(cells.values())
+    placed = read_hold_lists(level, stage)
+    standing = set().union(*placed.values()) & set(cells) if placed else set()
+    hold = sum(cells[name] for name in standing)
+    value = 100.0 * hold / total
     target.measured = f"{value:.2f} %"
     target.passed = value < HOLD_BUFFER_MAX_PCT
-    target.note = f"{len(hold)} hold buffers, {sum(hold) / units ** 2:,.0f} of {total / units ** 2:,.0f} um2 of cells"
+    by_step = ", ".join(f"{step} {len(names & standing)}" for step, names in placed.items())
+    target.note = (f"{len(standing)} hold cells ({by_step or 'no hold step yet'}), "
+                   f"{hold / units ** 2:,.0f} of {total / units ** 2:,.0f} um2 of cells")
 
 
 # -----------------------------------------------------------------------------
@@ -361,9 +390,9 @@ def main():
         (Target("targets_channel_um", f"<= {CHANNEL_MAX_UM:.0f} um"),
          lambda target: channels(target, level_dump(TOP))),
         (Target(f"targets_hold_buffers_{PARTITION}_pct", f"< {HOLD_BUFFER_MAX_PCT:.0f} %"),
-         lambda target: hold_buffers(target, level_dump(PARTITION))),
+         lambda target: hold_buffers(target, level_dump(PARTITION), PARTITION, arguments.stage)),
         (Target(f"targets_hold_buffers_{TOP}_pct", f"< {HOLD_BUFFER_MAX_PCT:.0f} %"),
-         lambda target: hold_buffers(target, level_dump(TOP))),
+         lambda target: hold_buffers(target, level_dump(TOP), TOP, arguments.stage)),
         (Target("targets_lockstep", "0 faults"),
          lambda target: lockstep(target, reports, arguments.stage)),
         (Target("targets_correction_latency_cycles", f"<= {CORRECTION_LATENCY_MAX} cycles"),

@@ -24,3 +24,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.26]
+
+# Outline fixed at RTL freeze: 780 x 1,350 um for 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1053000

@@ -69,3 +69,8 @@ max = 4600
 [[goal]]
 figure = "bench_correction_latency_cycles"
 max = 561
+
+# Outline fixed at RTL freeze: 3,830 x 1,532 um, 2.5:1 around the partitions
+[[goal]]
+figure = "die_area_um2"
+max = 5867560
