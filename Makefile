@@ -20,7 +20,7 @@ SIGNOFF_LEVEL    = signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 LEVELS   = correlator hop_estimator
 
 .PHONY: test test-function test-partition-flow test-early cases checks \
-        synth place views signoff release clean
+        synth place views signoff release handoff clean
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -46,9 +46,10 @@ test-early:
 # Own checks beside sign-off
 # -----------------------------------------------------------------------------
 include checks.mk
+include handoff.mk
 
 # Run with -k, so that one failing check does not hide the others
-checks: flat-timing scan-shift reset-xsim targets antenna-strict
+checks: flat-timing scan-shift reset-xsim targets antenna-strict partition-antennas
 
 # -----------------------------------------------------------------------------
 # Generated test cases
@@ -88,9 +89,11 @@ signoff: views
 	$(MAKE) -k --no-print-directory checks || status=1; \
 	exit $$status
 
-# The release: the same build, with the command's release bars, recorded.
+# The release: the same build, with the command's release bars, recorded,
+# then the hand-off views.
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) --no-print-directory handoff
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS) signoff)

@@ -14,7 +14,7 @@ CHECK_STAGE ?= final
 STA          = sta -no_init -no_splash -exit
 OPENROAD_RUN = openroad -no_init -no_splash -exit
 
-.PHONY: flat-timing scan-shift reset-xsim targets antenna-strict
+.PHONY: flat-timing scan-shift reset-xsim targets antenna-strict partition-antennas
 
 # -----------------------------------------------------------------------------
 # Views by stage
@@ -125,3 +125,10 @@ $(ANTENNA_REPORT): build/hop_estimator/6_final.gds scripts/antenna_strict.py
 
 antenna-strict: $(ANTENNA_REPORT)
 	$(PYTHON) scripts/antenna_strict.py --judge --report $<
+
+# check_antennas on every top net that enters or leaves a partition, with
+# the partition's abstract and the top's routed DEF
+partition-antennas:
+	@mkdir -p $(CHECKS_DIR)
+	$(OPENROAD_RUN) scripts/partition_antennas.tcl > $(CHECKS_DIR)/partition_antennas.log 2>&1; status=$$?; \
+	  tail -1 $(CHECKS_DIR)/partition_antennas.log; exit $$status

@@ -56,3 +56,24 @@ by their plusarg (``+test=NAME``) of the top-level testbench.
    N4    medium    Readout requests carry no bank, so a search after a   A readout_bank port, driven by the search and held   bench run gap_after_dwell
                    gap can read the previous dwell's bank.               for the scan and both rereads.
    ====  ========  ====================================================  ===================================================  ==========================================
+
+2. Findings at closure
+======================
+
+Two findings came from reading the signed-off layout and scripts of run 19.
+The table below lists them in the same form.
+
+.. table:: Closure findings
+
+   ====  ========  ====================================================  ===================================================  ==========================================
+   id    severity  failing case                                          fix                                                  covered by
+   ====  ========  ====================================================  ===================================================  ==========================================
+   C1    high      The partition's LEF abstract carries no pin antenna   flow/lef_antenna.py writes each pin's gate and       run 20: the top's antenna check on the
+                   figures, so the top's antenna check and repair see    diffusion area into both levels' abstracts, from     partition nets and the stricter antenna
+                   no gate behind a partition input, and the stricter    the routed DEF and the kit's cell figures. The       deck as an own check of make signoff
+                   deck that showed the merged GDS clean was run once    stricter deck runs in make signoff as an own check.
+                   by hand.
+   C2    medium    The hold-buffer target counted only cells named       Every hold step lists the cells that it placed, and  run 20: the hold-buffer target with the
+                   hold<N>, so buffers placed by the top's hold          the target counts the listed cells that stand in     count by step at both levels
+                   mending (hold_mend_<N>) were left out of the figure.  the final database.
+   ====  ========  ====================================================  ===================================================  ==========================================

@@ -68,7 +68,8 @@ def judge(report):
     except ElementTree.ParseError as error:
         print(f"ANTENNA STRICT FAIL: unreadable report {path}: {error}")
         return 1
-    categories = [element.findtext("name") for element in root.iter("category")]
+    declared = root.find("categories")
+    categories = [] if declared is None else [element.findtext("name") for element in declared.iter("category")]
     if not categories:
         print(f"ANTENNA STRICT FAIL: {path} names no rule, so the deck did not run its rules")
         return 1
@@ -98,12 +99,16 @@ def main():
         if not arguments.gds or not Path(arguments.gds).is_file():
             print(f"ANTENNA STRICT FAIL: no GDS {arguments.gds}")
             sys.exit(1)
-        Path(arguments.report).parent.mkdir(parents=True, exist_ok=True)
-        Path(arguments.report).unlink(missing_ok=True)
+        # The deck opens a relative report path from the GDS's folder, and
+        # klayout still ends with 0 when it cannot write there.
+        gds = Path(arguments.gds).resolve()
+        report = Path(arguments.report).resolve()
+        report.parent.mkdir(parents=True, exist_ok=True)
+        report.unlink(missing_ok=True)
         with tempfile.TemporaryDirectory(prefix="antenna_strict_") as work:
             deck = strict_deck(work)
-            command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={arguments.gds}",
-                       "-rd", f"topcell={arguments.top}", "-rd", f"report={arguments.report}",
+            command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={gds}",
+                       "-rd", f"topcell={arguments.top}", "-rd", f"report={report}",
                        "-rd", f"threads={arguments.threads}"]
             print("antenna strict: " + " ".join(command), flush=True)
             try:
@@ -113,6 +118,9 @@ def main():
                 sys.exit(1)
             if result.returncode != 0:
                 print(f"ANTENNA STRICT FAIL: klayout ended with {result.returncode}")
+                sys.exit(1)
+            if not report.is_file():
+                print(f"ANTENNA STRICT FAIL: klayout ended without writing {report}")
                 sys.exit(1)
         if arguments.run_only:
             print(f"antenna strict: report written to {arguments.report}, to be judged with --judge")

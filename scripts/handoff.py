@@ -1,0 +1,1038 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# handoff.py: hand-off views and timing reports of both levels
+# -----------------------------------------------------------------------------
+"""Hand-off views and timing reports of both levels, from a finished build."""
+
+import argparse
+import concurrent.futures
+import hashlib
+import json
+import os
+import re
+import shutil
+import statistics
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+TOP = "hop_estimator"
+PARTITION = "correlator"
+LEVELS = (PARTITION, TOP)
+CORNERS = ("slow", "typ", "fast")
+MODES = ("func", "shift")
+FLAT_RUNS = (("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fast"))
+
+# -----------------------------------------------------------------------------
+# Figures
+# -----------------------------------------------------------------------------
+# Sign-off extracts once with the kit's nominal rules and scales the
+# capacitance by corner, as flow/load.tcl does.
+CAPACITANCE_SCALE = {"slow": "1.12", "typ": "1", "fast": "0.88"}
+SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
+LATENCY_TOLERANCE_NS = 0.2
+LIBERTY_CLOCK_TOLERANCE_NS = 0.010
+SKEW_MAX_NS = 0.6
+INSERTION_MAX_NS = 5.1
+SUPPLY_LAYER = "TopMetal2"
+SESSION_TIMEOUT_S = 1500
+STA = ["sta", "-no_init", "-no_splash", "-exit"]
+OPENROAD = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1"]
+
+CLASSES = ("broadcast", "readout_request", "readout_data", "scan", "reset")
+
+
+class HandoffError(Exception):
+    pass
+
+
+def shown(path):
+    path = Path(path)
+    return path.relative_to(ROOT) if path.is_absolute() and path.is_relative_to(ROOT) else path
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def table(header, rows):
+    """Rows aligned in columns, text to the left and figures to the right."""
+    cells = [header] + [[str(cell) for cell in row] for row in rows]
+    widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
+    numeric = [all(re.fullmatch(r"[-+]?[\d.]+|-", row[column]) for row in cells[1:]) and len(cells) > 1
+               for column in range(len(header))]
+    lines = []
+    for row in cells:
+        lines.append("  ".join(cell.rjust(width) if numeric[column] else cell.ljust(width)
+                               for column, (cell, width) in enumerate(zip(row, widths))).rstrip())
+    lines.insert(1, "  ".join("-" * width for width in widths))
+    return "\n".join(lines) + "\n"
+
+
+def figure(value):
+    return "-" if value is None else f"{value:.3f}"
+
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+def level_inputs(level):
+    build = Path("build") / level
+    files = {
+        "odb": build / "6_final.odb",
+        "gds": build / "6_final.gds",
+        "lef": build / "views" / f"{level}.lef",
+        "netlist": build / "6_final.v",
+        "spef": build / "6_final.spef",
+    }
+    for corner in CORNERS:
+        files[f"lib_{corner}"] = build / "views" / f"{level}_{corner}.lib"
+    for mode in MODES:
+        files[f"sdc_{mode}"] = Path("constraints") / f"{level}_{mode}.sdc"
+    if level == PARTITION:
+        files["latency_budget"] = build / "clock_latency_budget.txt"
+    return files
+
+
+def check_inputs(levels):
+    missing = [str(path) for level in levels for path in level_inputs(level).values() if not (ROOT / path).is_file()]
+    if missing:
+        raise HandoffError(f"missing {len(missing)} files ({', '.join(missing)}); "
+                           "make handoff reads a finished build and builds nothing")
+
+    # Files of an earlier run
+    for level in levels:
+        files = level_inputs(level)
+        final = (ROOT / files["odb"]).stat().st_mtime
+        stale = [str(path) for key, path in files.items()
+                 if key not in ("odb",) and not key.startswith("sdc") and (ROOT / path).stat().st_mtime < final - 1]
+        if stale:
+            raise HandoffError(f"{', '.join(stale)} older than {files['odb']}; the {level} build is not finished")
+
+    # Partition views under the top
+    if TOP in levels:
+        for stage in ("final", "gds"):
+            stamp = ROOT / "build" / TOP / "stamps" / stage
+            if not stamp.is_file():
+                raise HandoffError(f"missing {shown(stamp)}, so the partition views under the top are unknown")
+            for line in stamp.read_text().splitlines():
+                fields = line.split()
+                if len(fields) == 2 and fields[1].startswith(f"build/{PARTITION}/"):
+                    if not (ROOT / fields[1]).is_file() or sha256(ROOT / fields[1]) != fields[0]:
+                        raise HandoffError(f"{fields[1]} has changed since the top's {stage} stage; "
+                                           "the top was built on other partition views")
+
+
+def signoff_run(level):
+    """The sign-off verdict and per-corner parasitics of a run on this database, if one exists."""
+    report = ROOT / "build" / "signoff" / level / "report.json"
+    if not report.is_file():
+        return None, {}
+    try:
+        run = json.loads(report.read_text())
+    except ValueError:
+        return None, {}
+    odb = f"build/{level}/6_final.odb"
+    if run.get("inputs", {}).get(odb) != sha256(ROOT / odb):
+        return None, {}
+    parasitics = {}
+    for corner, name in SIGNOFF_CORNERS.items():
+        path = report.parent / "parasitics" / f"{name}.spef"
+        if path.is_file():
+            parasitics[corner] = path
+    verdict = run.get("verdict", "unknown") + (" (partial run)" if run.get("not_run") else "")
+    return verdict, parasitics
+
+
+# -----------------------------------------------------------------------------
+# Files
+# -----------------------------------------------------------------------------
+def scaled_spef(source, target, scale):
+    with open(source, "rb") as reader, open(target, "wb") as writer:
+        for count, line in enumerate(reader):
+            if line.rstrip(b"\r\n") == b"*C_UNIT 1 PF":
+                writer.write(f"*C_UNIT {scale} PF\n".encode())
+                shutil.copyfileobj(reader, writer, 1 << 22)
+                return
+            writer.write(line)
+            if count > 200:
+                break
+    raise HandoffError(f"{shown(source)} has no *C_UNIT 1 PF line in its header")
+
+
+def write_spefs(level, folder, parasitics, manifest):
+    source = ROOT / "build" / level / "6_final.spef"
+    for corner in CORNERS:
+        target = folder / f"{level}_{corner}.spef"
+        if corner in parasitics:
+            header = parasitics[corner].open().read(4000)
+            if f"*DESIGN \"{level}\"" not in header:
+                raise HandoffError(f"{shown(parasitics[corner])} is not an extraction of {level}")
+            shutil.copyfile(parasitics[corner], target)
+            manifest.append((target.name, f"signoff run on this database, {shown(parasitics[corner])}"))
+        else:
+            scaled_spef(source, target, CAPACITANCE_SCALE[corner])
+            manifest.append((target.name, f"final stage (flow/final.tcl), build/{level}/6_final.spef with its "
+                                          f"capacitance scaled {CAPACITANCE_SCALE[corner]} by handoff.py"))
+
+
+def read_lef_pins(path):
+    """The macro's size and each pin's direction, use, shapes and antenna lines."""
+    size, pins, pin = None, {}, None
+    layer = None
+    for line in Path(path).read_text().splitlines():
+        fields = line.replace(";", " ").split()
+        if not fields:
+            continue
+        if fields[0] == "SIZE" and pin is None:
+            size = (float(fields[1]), float(fields[3]))
+        elif fields[0] == "PIN" and pin is None:
+            pin = fields[1]
+            pins[pin] = {"direction": "", "use": "SIGNAL", "shapes": [], "antenna": False}
+        elif pin and fields[0] == "END" and fields[1:2] == [pin]:
+            pin = None
+        elif pin and fields[0] == "DIRECTION":
+            pins[pin]["direction"] = fields[1]
+        elif pin and fields[0] == "USE":
+            pins[pin]["use"] = fields[1]
+        elif pin and fields[0] == "LAYER":
+            layer = fields[1]
+        elif pin and fields[0] == "RECT":
+            values = [float(value) for value in fields[-4:]]
+            pins[pin]["shapes"].append((layer, *values))
+        elif pin and fields[0].startswith("ANTENNA"):
+            pins[pin]["antenna"] = True
+    if size is None or not pins:
+        raise HandoffError(f"{shown(path)} holds no macro size or no pins")
+    return size, pins
+
+
+def antenna_note(path, pins):
+    signal = [name for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")]
+    figured = [name for name in signal if pins[name]["antenna"]]
+    if not figured:
+        raise HandoffError(f"{shown(path)} holds no antenna figures; it was written before flow/lef_antenna.py ran")
+    return f"{len(figured)} of {len(signal)} signal pins carry antenna figures"
+
+
+def read_liberty_arcs(path):
+    """{(pin, related_pin, timing_type): [tables]} of a Liberty file, and its signal pins."""
+    text = re.sub(r"/\*.*?\*/", "", Path(path).read_text(), flags=re.S)
+    token = re.compile(r'(?P<group>\w+)\s*\(\s*"?(?P<argument>[^")]*?)"?\s*\)\s*\{|(?P<close>\})|'
+                       r'(?P<key>\w+)\s*:\s*"?(?P<value>[^";{}]*?)"?\s*;|(?P<table>\w+)\s*\((?P<numbers>[^)]*)\)\s*;')
+    stack, arcs, pins = [], {}, set()
+    for match in token.finditer(text):
+        if match.group("group"):
+            stack.append({"group": match.group("group"), "name": match.group("argument").strip(),
+                          "attributes": {}, "tables": {}})
+        elif match.group("close"):
+            if not stack:
+                raise HandoffError(f"{shown(path)} has an unbalanced brace")
+            group = stack.pop()
+            if group["group"] == "pin" and group["attributes"].get("direction") in ("input", "output"):
+                pins.add(group["name"])
+            if group["group"] == "timing":
+                owner = next((entry["name"] for entry in reversed(stack) if entry["group"] in ("pin", "bus")), "")
+                key = (owner, group["attributes"].get("related_pin", ""),
+                       group["attributes"].get("timing_type", "combinational"))
+                arcs.setdefault(key, []).append(group["tables"])
+            elif stack and stack[-1]["group"] == "timing":
+                stack[-1]["tables"][group["group"]] = group["tables"].get("values", [])
+        elif match.group("key") and stack:
+            stack[-1]["attributes"][match.group("key")] = match.group("value").strip()
+        elif match.group("table") and stack:
+            numbers = re.findall(r"[-+]?\d*\.?\d+(?:[eE][-+]?\d+)?", match.group("numbers"))
+            stack[-1]["tables"][match.group("table")] = [float(number) for number in numbers]
+    if stack:
+        raise HandoffError(f"{shown(path)} ends inside a group")
+    return arcs, pins
+
+
+def read_budgets(sdc_path, ports):
+    """{port: (latest, earliest)} in ns after the reference clock edge, and the period."""
+    text = Path(sdc_path).read_text()
+    period = re.search(r"create_clock -name clk -period ([\d.]+)", text)
+    if not period:
+        raise HandoffError(f"{shown(sdc_path)} defines no clk")
+    period = float(period.group(1))
+    delays = {}
+    pattern = re.compile(r"^set_(input|output)_delay ([-\d.]+) -clock \[get_clocks \{clk\}\].*?"
+                         r"-(min|max) -add_delay \[get_ports \{(\S+)\}\]$", re.M)
+    for direction, value, side, port in pattern.findall(text):
+        entry = delays.setdefault(port, {"direction": direction})
+        value = float(value)
+        entry[side] = max(entry.get(side, value), value) if side == "max" else min(entry.get(side, value), value)
+    budgets = {}
+    for port in ports:
+        entry = delays.get(port)
+        if entry is None or "max" not in entry or "min" not in entry:
+            continue
+        # Zero without a sign
+        if entry["direction"] == "input":
+            budgets[port] = (entry["max"], entry["min"])
+        else:
+            budgets[port] = (period - entry["max"], -entry["min"] or 0.0)
+    return period, budgets
+
+
+def run(command, log, environment=None, timeout=SESSION_TIMEOUT_S):
+    with open(log, "w") as handle:
+        try:
+            result = subprocess.run(command, cwd=ROOT, env=dict(os.environ, **(environment or {})),
+                                    stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            return f"ran past {timeout} s"
+    return result.returncode
+
+
+def bus_rows(budgets):
+    """Budget rows with a bus's bits joined where they share their figures."""
+    groups = {}
+    for port, values in budgets.items():
+        match = re.fullmatch(r"(.+)\[(\d+)\]", port)
+        base, bit = (match.group(1), int(match.group(2))) if match else (port, None)
+        groups.setdefault((base, values), []).append(bit)
+    rows = []
+    for (base, values), bits in sorted(groups.items()):
+        name = base if bits == [None] else f"{base}[{max(bits)}:{min(bits)}]"
+        rows.append((name, values))
+    return rows
+
+
+# -----------------------------------------------------------------------------
+# Partition
+# -----------------------------------------------------------------------------
+LEF_PROPERTIES = """\
+PROPERTYDEFINITIONS
+  MACRO clockLatencyBudgetNs REAL ;
+  MACRO clockLatencyToleranceNs REAL ;
+  MACRO clockLatencyCorner STRING ;
+  MACRO budgetReference STRING ;
+  MACRO funcClockPeriodNs REAL ;
+  MACRO shiftClockPeriodNs REAL ;
+  PIN funcLatestNs REAL ;
+  PIN funcEarliestNs REAL ;
+  PIN shiftLatestNs REAL ;
+  PIN shiftEarliestNs REAL ;
+END PROPERTYDEFINITIONS
+"""
+
+BUDGET_REFERENCE = "ns after the mean clock arrival at the partition registers"
+
+
+def partition_budgets(files, work, ports):
+    budgets, periods = {}, {}
+    for mode in MODES:
+        written = work / f"{PARTITION}_{mode}_resolved.sdc"
+        status = run(STA + ["scripts/handoff_budgets.tcl"], work / f"budgets_{mode}.log",
+                     {"HANDOFF_NETLIST": str(files["netlist"]), "HANDOFF_DESIGN": PARTITION,
+                      "HANDOFF_SDC": str(files[f"sdc_{mode}"]), "HANDOFF_OUT": str(written)}, timeout=600)
+        if status != 0 or not written.is_file():
+            raise HandoffError(f"the timer could not resolve {files[f'sdc_{mode}']} ({status}); "
+                               f"see {shown(work / f'budgets_{mode}.log')}")
+        periods[mode], budgets[mode] = read_budgets(written, ports)
+    unbudgeted = [port for port in ports if port not in budgets["func"]]
+    if unbudgeted != ["clk"]:
+        raise HandoffError(f"{files['sdc_func']} gives no budget for {', '.join(unbudgeted[:5])}")
+    return periods, budgets
+
+
+def write_partition_lef(source, target, budgets, periods, latency):
+    lines = source.read_text().splitlines()
+    out, pin = [], None
+    defined = False
+    for line in lines:
+        fields = line.split()
+        if fields[:1] == ["MACRO"] and not defined:
+            out.extend(LEF_PROPERTIES.splitlines())
+            out.append("")
+            defined = True
+        if fields[:1] == ["PIN"] and pin is None:
+            pin = fields[1]
+        elif pin and fields[:2] == ["END", pin]:
+            if pin in budgets["func"]:
+                for mode in MODES:
+                    latest, earliest = budgets[mode][pin]
+                    out.append(f"    PROPERTY {mode}LatestNs {latest:.3f} ;")
+                    out.append(f"    PROPERTY {mode}EarliestNs {earliest:.3f} ;")
+            pin = None
+        elif pin is None and fields[:2] == ["END", PARTITION]:
+            out.append(f"  PROPERTY clockLatencyBudgetNs {latency:.3f} ;")
+            out.append(f"  PROPERTY clockLatencyToleranceNs {LATENCY_TOLERANCE_NS:.3f} ;")
+            out.append(f"  PROPERTY clockLatencyCorner \"{SIGNOFF_CORNERS['slow']}\" ;")
+            out.append(f"  PROPERTY budgetReference \"{BUDGET_REFERENCE}\" ;")
+            for mode in MODES:
+                out.append(f"  PROPERTY {mode}ClockPeriodNs {periods[mode]:.3f} ;")
+        out.append(line)
+    if not defined:
+        raise HandoffError(f"{shown(source)} holds no MACRO")
+    target.write_text("\n".join(out) + "\n")
+
+
+def liberty_header(level, corner, budgets, periods, latency):
+    lines = [f"/*", f" * {level} hand-off timing view, {SIGNOFF_CORNERS[corner]}", " *",
+             f" * Clock latency budget: {latency:.3f} ns from the clk pin to the mean clock arrival at the",
+             f" * partition registers, at {SIGNOFF_CORNERS['slow']}. Every placement must see its registers",
+             f" * within {LATENCY_TOLERANCE_NS:.1f} ns of it.", " *",
+             " * Port budgets in ns after the mean clock arrival at the partition registers. An input is",
+             " * stable from latest and an output valid from latest, and neither changes before earliest.",
+             f" * The clock period is {periods['func']:.2f} ns in func and {periods['shift']:.2f} ns in shift.", " *"]
+    rows = []
+    for name, values in bus_rows({port: (budgets["func"][port], budgets["shift"][port]) for port in budgets["func"]}):
+        (func_latest, func_earliest), (shift_latest, shift_earliest) = values
+        rows.append((name, f"{func_latest:.3f}", f"{func_earliest:.3f}", f"{shift_latest:.3f}", f"{shift_earliest:.3f}"))
+    rendered = table(("port", "func latest", "func earliest", "shift latest", "shift earliest"), rows)
+    lines += [f" *   {line}".rstrip() for line in rendered.splitlines()]
+    lines.append(" */")
+    return "\n".join(lines) + "\n"
+
+
+def check_lef_reads(lef_paths, work, name):
+    script = work / f"read_{name}.tcl"
+    tech = Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2/lef/sg13g2_tech.lef"
+    script.write_text(f"read_lef {tech}\n" + "".join(f"read_lef {path}\n" for path in lef_paths))
+    log = work / f"read_{name}.log"
+    status = run(OPENROAD + [str(script)], log, timeout=300)
+    text = log.read_text()
+    if status != 0 or re.search(r"\[ERROR", text):
+        raise HandoffError(f"openroad could not read {', '.join(str(shown(path)) for path in lef_paths)}; see {shown(log)}")
+
+
+def write_partition(folder, work, verdict, parasitics):
+    files = {key: ROOT / path for key, path in level_inputs(PARTITION).items()}
+    manifest = []
+
+    # Budgets
+    size, pins = read_lef_pins(files["lef"])
+    antenna = antenna_note(files["lef"], pins)
+    ports = [name for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")]
+    periods, budgets = partition_budgets(files, work, ports)
+    found = re.fullmatch(r"\s*([0-9]*\.?[0-9]+)\s*", files["latency_budget"].read_text())
+    if not found:
+        raise HandoffError(f"{shown(files['latency_budget'])} holds no single value in ns")
+    latency = float(found.group(1))
+
+    # Layout and abstract
+    shutil.copyfile(files["gds"], folder / f"{PARTITION}.gds")
+    manifest.append((f"{PARTITION}.gds", "gds stage (flow/gds.py), build/correlator/6_final.gds"))
+    lef = folder / f"{PARTITION}.lef"
+    write_partition_lef(files["lef"], lef, budgets, periods, latency)
+    check_lef_reads([lef], work, PARTITION)
+    manifest.append((lef.name, "abstract stage (flow/abstract.tcl, flow/lef_antenna.py), budgets added by handoff.py"))
+
+    # Timing views
+    for corner in CORNERS:
+        target = folder / f"{PARTITION}_{corner}.lib"
+        header = liberty_header(PARTITION, corner, budgets, periods, latency)
+        target.write_text(header + files[f"lib_{corner}"].read_text())
+        manifest.append((target.name, f"abstract stage (flow/abstract.tcl, {corner} session), budgets added by handoff.py"))
+
+    # Netlist, parasitics and constraints
+    shutil.copyfile(files["netlist"], folder / f"{PARTITION}.v")
+    manifest.append((f"{PARTITION}.v", "final stage (flow/final.tcl), build/correlator/6_final.v"))
+    write_spefs(PARTITION, folder, parasitics, manifest)
+    for mode in MODES:
+        shutil.copyfile(files[f"sdc_{mode}"], folder / f"{PARTITION}_{mode}.sdc")
+        manifest.append((f"{PARTITION}_{mode}.sdc", f"constraints/{PARTITION}_{mode}.sdc, as committed"))
+
+    notes = [
+        f"Sign-off of this database: {verdict or 'no sign-off run of this 6_final.odb was found'}.",
+        f"Clock latency budget {latency:.3f} ns at {SIGNOFF_CORNERS['slow']} "
+        f"(build/correlator/clock_latency_budget.txt, written by the abstract stage).",
+        f"LEF: {antenna}.",
+        "The SDC files source /opt/signoff/sdc.tcl, the sign-off command's helper, for at_mean_arrival.",
+    ]
+    write_manifest(folder, PARTITION, manifest, notes)
+    return latency
+
+
+# -----------------------------------------------------------------------------
+# Top
+# -----------------------------------------------------------------------------
+EDGES = ("west", "south", "east", "north")
+
+
+def pin_edge(shape, size):
+    _, left, bottom, right, top = shape
+    distances = {"west": left, "east": size[0] - right, "south": bottom, "north": size[1] - top}
+    edge = min(distances, key=distances.get)
+    along = (bottom + top) / 2 if edge in ("west", "east") else (left + right) / 2
+    return edge, along, distances[edge]
+
+
+def write_pins_table(path, lef, size, pins):
+    supply_rows, signal_rows = [], []
+    for name, pin in pins.items():
+        layers = sorted({shape[0] for shape in pin["shapes"]})
+        if pin["use"] in ("POWER", "GROUND"):
+            supply_rows.append((name, pin["use"].lower(), " ".join(layers), len(pin["shapes"])))
+            continue
+        if not pin["shapes"]:
+            raise HandoffError(f"{shown(lef)}: pin {name} has no shape")
+        edge, along, distance = pin_edge(pin["shapes"][0], size)
+        signal_rows.append((EDGES.index(edge), along, name, edge, pin["direction"].lower(),
+                            " ".join(layers), f"{along:.2f}", f"{distance:.2f}"))
+
+    problems = []
+    for use, name in (("power", "VDD"), ("ground", "VSS")):
+        rows = [row for row in supply_rows if row[1] == use]
+        if not rows:
+            problems.append(f"no {use} pin")
+        elif not any(SUPPLY_LAYER in row[2].split() for row in rows):
+            problems.append(f"{use} pin {rows[0][0]} on {rows[0][2]}, not {SUPPLY_LAYER}")
+    if problems:
+        raise HandoffError(f"{shown(lef)}: " + ", ".join(problems))
+
+    signal_rows.sort(key=lambda row: (row[0], row[1], row[2]))
+    counts = {edge: sum(1 for row in signal_rows if row[3] == edge) for edge in EDGES}
+    with open(path, "w") as handle:
+        handle.write(f"{TOP} pins, from {lef.name} ({size[0]:.2f} x {size[1]:.2f} um)\n\n")
+        handle.write("Supply pins, with every layer that holds one of their shapes:\n\n")
+        handle.write(table(("pin", "use", "layers", "shapes"), sorted(supply_rows)))
+        handle.write(f"\nSignal pins by edge ({', '.join(f'{edge} {count}' for edge, count in counts.items())}), with "
+                     "the position of each pin's centre\nalong its edge, from the south-west corner, and its distance "
+                     "from the edge:\n\n")
+        handle.write(table(("pin", "edge", "direction", "layer", "along_um", "inset_um"),
+                           [row[2:] for row in signal_rows]))
+    return supply_rows, counts
+
+
+def write_top(folder, work, verdict, parasitics):
+    files = {key: ROOT / path for key, path in level_inputs(TOP).items()}
+    manifest = []
+
+    size, pins = read_lef_pins(files["lef"])
+    antenna = antenna_note(files["lef"], pins)
+
+    # Layout, abstract and pins
+    shutil.copyfile(files["gds"], folder / f"{TOP}.gds")
+    manifest.append((f"{TOP}.gds", "gds stage (flow/gds.py), build/hop_estimator/6_final.gds"))
+
+    shutil.copyfile(files["lef"], folder / f"{TOP}.lef")
+    check_lef_reads([folder / f"{TOP}.lef"], work, TOP)
+    manifest.append((f"{TOP}.lef", "abstract stage (flow/abstract.tcl, flow/lef_antenna.py)"))
+    supply_rows, counts = write_pins_table(folder / "pins.txt", files["lef"], size, pins)
+    manifest.append(("pins.txt", "handoff.py, from hop_estimator.lef"))
+
+    # Timing views
+    for corner in CORNERS:
+        shutil.copyfile(files[f"lib_{corner}"], folder / f"{TOP}_{corner}.lib")
+        manifest.append((f"{TOP}_{corner}.lib", f"abstract stage (flow/abstract.tcl, {corner} session)"))
+
+    # Netlist, parasitics and constraints
+    shutil.copyfile(files["netlist"], folder / f"{TOP}.v")
+    manifest.append((f"{TOP}.v", "final stage (flow/final.tcl), build/hop_estimator/6_final.v"))
+    write_spefs(TOP, folder, parasitics, manifest)
+    for mode in MODES:
+        shutil.copyfile(files[f"sdc_{mode}"], folder / f"{TOP}_{mode}.sdc")
+        manifest.append((f"{TOP}_{mode}.sdc", f"constraints/{TOP}_{mode}.sdc, as committed"))
+
+    supplies = ", ".join(f"{row[0]} on {row[2]}" for row in sorted(supply_rows))
+    notes = [
+        f"Sign-off of this database: {verdict or 'no sign-off run of this 6_final.odb was found'}.",
+        f"LEF: supply pins {supplies}; signal pins " + ", ".join(f"{edge} {count}" for edge, count in counts.items())
+        + f"; {antenna}.",
+        "The SDC files source /opt/signoff/sdc.tcl, the sign-off command's helper, for at_mean_arrival.",
+        "The design holds four instances of correlator; its views are in ../correlator.",
+    ]
+    return manifest, notes
+
+
+def write_manifest(folder, level, manifest, notes):
+    listed = {name for name, _ in manifest} | {"MANIFEST.txt"}
+    present = {path.name for path in folder.iterdir()} | {"MANIFEST.txt"}
+    if present != listed:
+        raise HandoffError(f"{shown(folder)}: files {sorted(present ^ listed)} are not in step with the manifest")
+    with open(folder / "MANIFEST.txt", "w") as handle:
+        handle.write(f"{level} hand-off views, written by make handoff (scripts/handoff.py) from a finished build.\n"
+                     "Stages are those of flow.mk.\n\n")
+        handle.write(table(("file", "written by"), manifest + [("MANIFEST.txt", "scripts/handoff.py")]))
+        handle.write("\n" + "\n".join(notes) + "\n")
+
+
+# -----------------------------------------------------------------------------
+# Timing sessions
+# -----------------------------------------------------------------------------
+def flat_timing_session(mode, corner, work):
+    nominal = {level: f"build/{level}/6_final.spef" for level in LEVELS}
+    environment = {
+        "FLAT_MODE": mode, "FLAT_CORNER": corner, "FLAT_STAGE": "final", "FLAT_CLOCKS": "propagated",
+        "FLAT_TOP_NETLIST": f"build/{TOP}/6_final.v", "FLAT_PARTITION_NETLIST": f"build/{PARTITION}/6_final.v",
+        "FLAT_TOP_SPEF": nominal[TOP], "FLAT_PARTITION_SPEF": nominal[PARTITION], "FLAT_OUT": str(work / "flat"),
+    }
+    log = work / "flat" / f"{mode}_{corner}.log"
+    return run(STA + ["scripts/flat_timing.tcl"], log, environment), log
+
+
+def handoff_session(view, corner, out, work):
+    environment = {
+        "HANDOFF_VIEW": view, "HANDOFF_CORNER": corner,
+        "HANDOFF_TOP_NETLIST": f"build/{TOP}/6_final.v", "HANDOFF_PARTITION_NETLIST": f"build/{PARTITION}/6_final.v",
+        "HANDOFF_TOP_SPEF": str(out / TOP / f"{TOP}_{corner}.spef"),
+        "HANDOFF_PARTITION_SPEF": str(out / PARTITION / f"{PARTITION}_{corner}.spef"),
+        "HANDOFF_PARTITION_LIB": str(out / PARTITION / f"{PARTITION}_{corner}.lib"),
+        "HANDOFF_OUT": str(work / f"{view}_{corner}.txt"),
+    }
+    log = work / f"{view}_{corner}.log"
+    return run(STA + ["scripts/handoff_timing.tcl"], log, environment), log
+
+
+def read_session(path):
+    data = {"slack": [], "sinks": [], "latches": [], "pins": {}, "port": None, "port_registers": {}}
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if not fields or fields[0] == "#":
+            continue
+        if fields[0] == "slack" and len(fields) == 7:
+            data["slack"].append((fields[1], fields[2], fields[3], fields[4], None if fields[6] == "-" else float(fields[6])))
+        elif fields[0] == "sink" and len(fields) == 6:
+            data["sinks"].append((fields[1], fields[2], float(fields[3]), float(fields[4]), fields[5]))
+        elif fields[0] == "latch" and len(fields) == 5 and "-" not in fields[3:]:
+            data["latches"].append((fields[1], fields[2], float(fields[3]), float(fields[4])))
+        elif fields[0] == "port" and len(fields) == 3:
+            data["port"] = float(fields[2])
+        elif fields[0] == "partition_pin" and len(fields) == 3:
+            if fields[2] == "-":
+                raise HandoffError(f"{shown(path)}: no clock arrival at {fields[1]}/clk")
+            data["pins"][fields[1]] = float(fields[2])
+        elif fields[0] == "port_register" and len(fields) == 3:
+            data["port_registers"].setdefault(fields[1], set()).add(fields[2])
+        else:
+            raise HandoffError(f"{shown(path)}: unparsed line {line}")
+    return data
+
+
+# -----------------------------------------------------------------------------
+# Clock reports
+# -----------------------------------------------------------------------------
+def sink_groups(data):
+    """{(level, group): [(pin, cell, early, late)]}, counted from the clk pin."""
+    port = data["port"]
+    instances = sorted(data["pins"])
+    groups = {}
+    for pin, cell, early, late, root in data["sinks"]:
+        level = next((instance for instance in instances if pin.startswith(instance + "/")), TOP)
+        sink = (pin, cell, early - port, late - port)
+        if cell.startswith("RM_"):
+            groups.setdefault((level, f"SRAM {pin}"), []).append(sink)
+        else:
+            name = root[len(level) + 1:] if root.startswith(level + "/") else root
+            groups.setdefault((level, f"tree {name}"), []).append(sink)
+        cell_name = pin.rsplit("/", 1)[0]
+        if level in data["port_registers"] and cell_name in data["port_registers"][level]:
+            groups.setdefault((level, "port registers"), []).append(sink)
+    return groups
+
+
+def spread(sinks):
+    early = min(sink[2] for sink in sinks)
+    late = max(sink[3] for sink in sinks)
+    return early, statistics.mean(sink[3] for sink in sinks), late, late - early
+
+
+def partition_latencies(data):
+    latencies = {}
+    for instance, pin_arrival in sorted(data["pins"].items()):
+        own = [late for pin, cell, early, late, root in data["sinks"]
+               if pin.startswith(instance + "/") and not cell.startswith("RM_")]
+        if not own:
+            raise HandoffError(f"no register sinks in {instance}")
+        latencies[instance] = (pin_arrival - data["port"], statistics.mean(own) - pin_arrival)
+    return latencies
+
+
+def write_clock_reports(flat, latency, timing, top_folder, lib_arcs):
+    summary = []
+    with open(timing / "clock_groups.rpt", "w") as handle:
+        handle.write("Clock arrivals by leaf group, flat across both levels\n\n")
+        handle.write("Arrivals are propagated, without derates, in functional mode, and count from the clk pin of\n"
+                     "hop_estimator. The top's netlist and SPEF are timed with every partition's netlist and SPEF.\n"
+                     "A leaf group is rooted at the first net above its sinks that a clock gate drives, that is\n"
+                     "named as a tap, or that enters a partition. Each SRAM clock pin is a group, and so are the\n"
+                     "registers that capture a partition input or launch a partition output (port registers),\n"
+                     "which also count in their tree's group. Skew is the latest late arrival less the earliest\n"
+                     "early one, and lockup latches are left out.\n")
+        for corner in CORNERS:
+            data = flat[corner]
+            groups = sink_groups(data)
+            everything = [(pin, cell, early - data["port"], late - data["port"])
+                          for pin, cell, early, late, _ in data["sinks"]]
+            srams = sum(1 for sink in everything if sink[1].startswith("RM_"))
+            early, mean, late, skew = spread(everything)
+            handle.write(f"\n\n{'=' * 78}\nCorner {corner} ({SIGNOFF_CORNERS[corner]})\n{'=' * 78}\n\n")
+            handle.write(f"The arrival at the clk pin itself ({data['port']:.3f} ns) is taken off every figure.\n"
+                         f"The domain holds {len(everything)} sinks, {len(everything) - srams} registers and "
+                         f"{srams} SRAM clock pins.\n\n")
+            handle.write(table(("quantity", "ns", "limit"), [
+                ("insertion, earliest sink", f"{early:.3f}", "-"),
+                ("insertion, latest sink", f"{late:.3f}", f"{INSERTION_MAX_NS:.3f}"),
+                ("skew, whole domain", f"{skew:.3f}", f"{SKEW_MAX_NS:.3f}"),
+            ]))
+            summary.append(f"clock {corner:<4}  insertion {early:.3f} to {late:.3f} ns  skew {skew:.3f} ns  "
+                           f"({len(everything)} sinks)  "
+                           f"{'met' if late <= INSERTION_MAX_NS and skew <= SKEW_MAX_NS else 'MISSED'}")
+
+            latencies = partition_latencies(data)
+            handle.write(f"\nPartition placements, with the latency from each clk pin to the mean of its registers\n"
+                         f"(budget {latency:.3f} ns at the slow corner, within {LATENCY_TOLERANCE_NS:.1f} ns):\n\n")
+            rows = []
+            for instance, (pin, own) in latencies.items():
+                if corner == "slow":
+                    difference = own - latency
+                    verdict = "met" if abs(difference) <= LATENCY_TOLERANCE_NS else "MISSED"
+                    rows.append((instance, f"{pin:.3f}", f"{own:.3f}", f"{difference:+.3f}", verdict))
+                else:
+                    rows.append((instance, f"{pin:.3f}", f"{own:.3f}", "-", "-"))
+            handle.write(table(("instance", "clk pin", "latency", "against budget", "verdict"), rows))
+            values = [own for _, own in latencies.values()]
+            handle.write(f"\nThe four placements lie within {max(values) - min(values):.3f} ns of each other.\n")
+            if corner == "slow":
+                worst = max(abs(own - latency) for _, own in latencies.values())
+                summary.append(f"partition latency  budget {latency:.3f} ns, worst placement {worst:.3f} ns off  "
+                               f"{'met' if worst <= LATENCY_TOLERANCE_NS else 'MISSED'}")
+
+            handle.write("\nLeaf groups:\n\n")
+            rows = []
+            for (level, name), sinks in sorted(groups.items()):
+                early, mean, late, skew = spread(sinks)
+                rows.append((level, name, len(sinks), f"{early:.3f}", f"{mean:.3f}", f"{late:.3f}", f"{skew:.3f}"))
+            handle.write(table(("level", "group", "sinks", "min", "mean", "max", "skew"), rows))
+
+    with open(top_folder / "clock.rpt", "w") as handle:
+        handle.write(f"{TOP} clk pin insertion\n\n")
+        handle.write("Insertion counts from the clk pin to every register and SRAM clock pin of the block, partition\n"
+                     "registers and SRAMs included. It is timed flat (both levels' netlists and SPEF), propagated and\n"
+                     "without derates, in functional mode. Lockup latches are left out.\n\n")
+        rows = []
+        for corner in CORNERS:
+            data = flat[corner]
+            everything = [(pin, cell, early - data["port"], late - data["port"])
+                          for pin, cell, early, late, _ in data["sinks"]]
+            first = min(everything, key=lambda sink: sink[2])
+            last = max(everything, key=lambda sink: sink[3])
+            srams = sum(1 for sink in everything if sink[1].startswith("RM_"))
+            rows.append((corner, len(everything) - srams, srams, f"{first[2]:.3f}", f"{last[3]:.3f}",
+                         f"{statistics.mean(sink[3] for sink in everything):.3f}", first[0], last[0]))
+        handle.write(table(("corner", "registers", "SRAM pins", "min", "max", "mean", "earliest", "latest"), rows))
+        handle.write("\nThe Liberty views are written with each partition as its own Liberty view, so their clock\n"
+                     "tree arcs (min_clock_tree_path, max_clock_tree_path on clk) count the top's own registers,\n"
+                     "SRAM clock pins and lockup latches. They are set against the flat arrivals at those sinks,\n"
+                     f"and agree within {LIBERTY_CLOCK_TOLERANCE_NS:.3f} ns, so the views count from the clk pin:\n\n")
+        handle.write(lib_arcs)
+    return summary
+
+
+def clock_tree_rows(libs, flat, supplies):
+    """Liberty clock-tree arcs of the top's views against the flat arrivals at the same sinks."""
+    rows, counts = [], []
+    for corner in CORNERS:
+        arcs, pins = read_liberty_arcs(libs[corner])
+        data = flat[corner]
+        inside = lambda pin: any(pin.startswith(instance + "/") for instance in data["pins"])
+        own = [(pin, early - data["port"], late - data["port"]) for pin, _, early, late, _ in data["sinks"]
+               if not inside(pin)]
+        own += [(pin, early - data["port"], late - data["port"]) for pin, _, early, late in data["latches"]
+                if not inside(pin)]
+        figures = {}
+        for kind in ("min_clock_tree_path", "max_clock_tree_path"):
+            found = [tables.get("cell_rise", []) for (pin, _, timing_type), entries in arcs.items()
+                     for tables in entries if pin == "clk" and timing_type == kind]
+            if len(found) != 1 or len(found[0]) != 1:
+                raise HandoffError(f"{shown(libs[corner])} has no single scalar {kind} arc on clk")
+            figures[kind] = found[0][0]
+        first = min(own, key=lambda sink: sink[1])
+        last = max(own, key=lambda sink: sink[2])
+        apart = max(abs(figures["min_clock_tree_path"] - first[1]), abs(figures["max_clock_tree_path"] - last[2]))
+        if apart > LIBERTY_CLOCK_TOLERANCE_NS:
+            raise HandoffError(f"the clock tree arcs of {shown(libs[corner])} lie {apart:.3f} ns from the flat "
+                               "arrivals, so the view does not count from the clk pin")
+        rows.append((corner, f"{figures['min_clock_tree_path']:.3f}", f"{first[1]:.3f}",
+                     f"{figures['max_clock_tree_path']:.3f}", f"{last[2]:.3f}", first[0], last[0]))
+
+        by_source = {"clk": 0, "": 0}
+        for (_, related, _), entries in arcs.items():
+            key = related if related in by_source else "other"
+            by_source[key] = by_source.get(key, 0) + len(entries)
+        bare = sorted(pins - {pin for pin, _, _ in arcs} - {"clk"} - supplies)
+        counts.append((corner, by_source["clk"], by_source[""], by_source.get("other", 0),
+                       len(bare), " ".join(bare[:6]) + (" ..." if len(bare) > 6 else "")))
+    return rows, counts
+
+
+# -----------------------------------------------------------------------------
+# Model against flat
+# -----------------------------------------------------------------------------
+def write_model_report(model, flat, path):
+    summary = []
+    checks = (("setup", "slow"), ("hold", "fast"))
+    pairs = {}
+    for check, corner in checks:
+        model_slack = {(instance, pin): (cls, value) for cls, instance, pin, _, value in model[corner]["slack"]}
+        flat_slack = {(instance, pin): (cls, value) for cls, instance, pin, _, value in flat[corner]["slack"]}
+        if set(model_slack) != set(flat_slack):
+            raise HandoffError(f"the model and flat sessions at {corner} list different partition pins")
+        pairs[check] = {key: (model_slack[key][0], model_slack[key][1], flat_slack[key][1]) for key in model_slack}
+
+    with open(path, "w") as handle:
+        handle.write("Partition boundary slack, Liberty model against flat\n\n")
+        handle.write("Each partition pin is timed twice in functional mode. The model is the top's netlist and SPEF\n"
+                     "with the partition as its Liberty view (correlator_slow.lib, correlator_fast.lib), as sign-off\n"
+                     "times the top. Flat is both levels' netlists and SPEF, as scripts/flat_timing.tcl times them.\n"
+                     "Setup is taken at the slow corner and hold at the fast corner, with the SDC's uncertainty and\n"
+                     "5% derates, and both read the hand-off SPEF files. An input is measured where it enters the\n"
+                     "partition (the macro pin in the model), an output at the top's loads, so each figure is the\n"
+                     "worst path across that pin. The difference is the model's slack less the flat slack: a\n"
+                     "positive difference is slack that the model claims and the flat design does not have.\n\n")
+        rows, worst_pins = [], []
+        for check, _ in checks:
+            for cls in CLASSES + ("all",):
+                members = [(key, values) for key, values in pairs[check].items() if cls in ("all", values[0])]
+                both = [(key, model_value, flat_value) for key, (_, model_value, flat_value) in members
+                        if model_value is not None and flat_value is not None]
+                model_only = sum(1 for _, (_, model_value, flat_value) in members if model_value is not None and flat_value is None)
+                flat_only = sum(1 for _, (_, model_value, flat_value) in members if model_value is None and flat_value is not None)
+                untimed = len(members) - len(both) - model_only - flat_only
+                model_values = [value for _, (_, value, _) in members if value is not None]
+                flat_values = [value for _, (_, _, value) in members if value is not None]
+                if both:
+                    differences = [(model_value - flat_value, key) for key, model_value, flat_value in both]
+                    low, high = min(differences)[0], max(differences)[0]
+                    largest = max(differences, key=lambda entry: abs(entry[0]))
+                    at = f"{largest[1][0]}/{largest[1][1]}"
+                    if cls != "all":
+                        worst_pins += [(abs(difference), check, cls, f"{key[0]}/{key[1]}", difference)
+                                       for difference, key in differences]
+                else:
+                    low = high = largest = None
+                    at = "-"
+                rows.append((cls, check, len(members), len(both), model_only, flat_only, untimed,
+                             figure(min(model_values) if model_values else None),
+                             figure(min(flat_values) if flat_values else None),
+                             figure(low), figure(high), figure(largest[0] if largest else None), at))
+                if cls == "all":
+                    summary.append(f"model vs flat {check:<5}  model worst {rows[-1][7]} ns, flat worst {rows[-1][8]} ns, "
+                                   f"largest difference {rows[-1][11]} ns at {at}")
+        handle.write("Slack in ns by path class. Pins are those of all four placements, and a pin is compared where\n"
+                     "both analyses time it. A pin that neither times carries no path that the check constrains\n"
+                     "(an output that the top leaves open, or the reset's hold, which is a false path). The last\n"
+                     "columns give the range of the difference and the largest one:\n\n")
+        handle.write(table(("class", "check", "pins", "compared", "model only", "flat only", "neither", "model worst",
+                            "flat worst", "diff min", "diff max", "largest", "largest at"), rows))
+        handle.write("\n")
+        for row in rows:
+            if row[0] == "all" and row[9] != "-":
+                margin = max(float(row[10]), 0.0)
+                handle.write(f"At {row[1]} the model's slack less the flat slack runs from {float(row[9]):+.3f} to "
+                             f"{float(row[10]):+.3f} ns, so a boundary path\nwith less than {margin:.3f} ns of model "
+                             f"slack at {row[1]} must be checked flat.\n")
+
+        handle.write("\nWorst slack by placement, model against flat:\n\n")
+        rows = []
+        for check, _ in checks:
+            for cls in CLASSES:
+                row = [cls, check]
+                for instance in sorted({key[0] for key in pairs[check]}):
+                    values = [values for key, values in pairs[check].items() if key[0] == instance and values[0] == cls]
+                    model_values = [value[1] for value in values if value[1] is not None]
+                    flat_values = [value[2] for value in values if value[2] is not None]
+                    row.append(f"{figure(min(model_values) if model_values else None)} / "
+                               f"{figure(min(flat_values) if flat_values else None)}")
+                rows.append(row)
+        instances = sorted({key[0] for key in pairs["setup"]})
+        handle.write(table(("class", "check", *instances), rows))
+
+        handle.write("\nThe twenty largest differences, pin by pin:\n\n")
+        rows = [(check, cls, pin, f"{difference:+.3f}")
+                for _, check, cls, pin, difference in sorted(worst_pins, reverse=True)[:20]]
+        handle.write(table(("check", "class", "pin", "model less flat"), rows))
+    return summary
+
+
+# -----------------------------------------------------------------------------
+# Flat timing reports
+# -----------------------------------------------------------------------------
+FLAT_REPORTS = ("summary.txt", "setup.rpt", "hold.rpt", "boundary.rpt", "boundary_paths.rpt",
+                "boundary_cones.rpt", "clock_arrivals.rpt")
+
+
+def collect_flat_run(mode, corner, work, timing, status, log):
+    source = work / "flat" / f"{mode}_{corner}"
+    target = timing / f"{mode}_{corner}"
+    text = log.read_text() if log.is_file() else ""
+    lines = [line for line in text.splitlines() if line.startswith("flat ")]
+    if not (source / "summary.txt").is_file() or not lines:
+        failure = [line for line in text.splitlines() if line.startswith("FLAT TIMING FAIL")]
+        return None, f"flat timing {mode} {corner} did not run ({failure[0] if failure else status}); see {shown(log)}"
+    target.mkdir()
+    written = []
+    for name in FLAT_REPORTS:
+        if (source / name).is_file():
+            shutil.copyfile(source / name, target / name)
+            written.append(name)
+    shutil.copyfile(log, target / "flat_timing.log")
+    return lines[-1], written
+
+
+def write_timing_manifest(timing, flat_files):
+    rows = []
+    for (mode, corner), names in flat_files.items():
+        for name in names + ["flat_timing.log"]:
+            rows.append((f"{mode}_{corner}/{name}", "scripts/flat_timing.tcl"))
+    rows += [("clock_groups.rpt", "scripts/handoff.py, from scripts/handoff_timing.tcl flat sessions"),
+             ("model_vs_flat.rpt", "scripts/handoff.py, from scripts/handoff_timing.tcl model and flat sessions"),
+             ("summary.txt", "scripts/handoff.py")]
+    with open(timing / "MANIFEST.txt", "w") as handle:
+        handle.write("Flat timing and clock reports across both levels, written by make handoff (scripts/handoff.py)\n\n")
+        handle.write(table(("file", "written by"), rows + [("MANIFEST.txt", "scripts/handoff.py")]))
+        handle.write("\nscripts/flat_timing.tcl reads each level's 6_final.v and its 6_final.spef, scaled by corner as\n"
+                     "sign-off scales it. The other reports read the hand-off SPEF files of ../correlator and\n"
+                     "../hop_estimator.\n")
+
+
+# -----------------------------------------------------------------------------
+# Main
+# -----------------------------------------------------------------------------
+def handoff(arguments):
+    levels = [PARTITION] if arguments.partition_only else list(LEVELS)
+    out, work = ROOT / arguments.out, ROOT / arguments.work
+    check_inputs(levels)
+
+    if work.exists():
+        shutil.rmtree(work)
+    (work / "flat").mkdir(parents=True)
+    # The top's views and the flat reports stand on the partition's, so
+    # none of them outlives a new partition hand-off.
+    folders = [out / name for name in (*LEVELS, "timing")]
+    for folder in folders:
+        if folder.exists():
+            shutil.rmtree(folder)
+    for name in levels + ([] if arguments.partition_only else ["timing"]):
+        (out / name).mkdir(parents=True)
+    try:
+        return write_handoff(arguments, levels, out, work)
+    except HandoffError:
+        # A hand-off is whole or absent, so a partial one is removed.
+        for folder in folders:
+            shutil.rmtree(folder, ignore_errors=True)
+        raise
+
+
+def write_handoff(arguments, levels, out, work):
+    runs = {level: signoff_run(level) for level in levels}
+    for level, (verdict, parasitics) in runs.items():
+        source = f"sign-off parasitics for {', '.join(parasitics)}" if parasitics else "the flow's extraction, scaled"
+        print(f"handoff: {level}: sign-off {verdict or 'not run on this database'}, SPEF from {source}")
+
+    # Flat timing of the flow's own files, first
+    pool = concurrent.futures.ThreadPoolExecutor(max_workers=arguments.threads)
+    flat_runs = {}
+    if not arguments.partition_only:
+        for mode, corner in FLAT_RUNS:
+            flat_runs[(mode, corner)] = pool.submit(flat_timing_session, mode, corner, work)
+
+    sessions = {}
+    try:
+        latency = write_partition(out / PARTITION, work, *runs[PARTITION])
+        if not arguments.partition_only:
+            manifest, notes = write_top(out / TOP, work, *runs[TOP])
+            for view, corner in (("flat", "slow"), ("flat", "fast"), ("flat", "typ"), ("model", "slow"), ("model", "fast")):
+                sessions[(view, corner)] = pool.submit(handoff_session, view, corner, out, work)
+    except HandoffError:
+        pool.shutdown(wait=True, cancel_futures=True)
+        raise
+    pool.shutdown(wait=True)
+    if arguments.partition_only:
+        return ["partition hand-off written, without the top and the flat reports"]
+
+    # Session results
+    errors, summary, flat_files = [], [], {}
+    timing = out / "timing"
+    for (mode, corner), future in flat_runs.items():
+        status, log = future.result()
+        line, written = collect_flat_run(mode, corner, work, timing, status, log)
+        if line is None:
+            errors.append(written)
+        else:
+            summary.append(line)
+            flat_files[(mode, corner)] = written
+
+    results = {}
+    for (view, corner), future in sessions.items():
+        status, log = future.result()
+        output = work / f"{view}_{corner}.txt"
+        if status != 0 or not output.is_file():
+            failure = [line for line in log.read_text().splitlines() if line.startswith("HANDOFF TIMING FAIL")]
+            errors.append(f"{view} session at {corner} failed ({failure[0] if failure else status}); see {shown(log)}")
+            continue
+        results[(view, corner)] = read_session(output)
+    if errors:
+        raise HandoffError("\n".join(errors))
+
+    flat = {corner: results[("flat", corner)] for corner in CORNERS}
+    model = {corner: results[("model", corner)] for corner in ("slow", "fast")}
+    for corner, data in flat.items():
+        if data["port"] is None or not data["sinks"] or len(data["pins"]) != 4:
+            raise HandoffError(f"the flat session at {corner} gave no clock port, sinks or partition pins")
+
+    # Top's Liberty clock arcs
+    libs = {corner: out / TOP / f"{TOP}_{corner}.lib" for corner in CORNERS}
+    supplies = {name for name, pin in read_lef_pins(out / TOP / f"{TOP}.lef")[1].items()
+                if pin["use"] in ("POWER", "GROUND")}
+    arc_rows, arc_counts = clock_tree_rows(libs, flat, supplies)
+    if any(row[1] == 0 for row in arc_counts):
+        raise HandoffError("a Liberty view of the top has no arc from clk: "
+                           + ", ".join(f"{row[0]} {row[1]}" for row in arc_counts))
+    lib_text = table(("corner", "Liberty min", "flat min", "Liberty max", "flat max", "earliest", "latest"), arc_rows)
+    latches = {pin for pin, _, _, _ in flat["slow"]["latches"]}
+    if all(row[5] in latches for row in arc_rows):
+        lib_text += ("\nAt every corner the Liberty minimum is set by a lockup latch, which opens half a cycle away.\n"
+                     "The earliest register is given in the first table.\n")
+    lib_text += ("\nArcs of each view by the pin they count from, and the signal pins that have none:\n\n"
+                 + table(("corner", "from clk", "clock tree", "from other pins", "pins without", "such as"), arc_counts))
+
+    # Reports
+    summary += write_clock_reports(flat, latency, timing, out / TOP, lib_text)
+    manifest.append(("clock.rpt", "scripts/handoff.py, from scripts/handoff_timing.tcl flat sessions and the "
+                                  "Liberty views' clock tree arcs"))
+    write_manifest(out / TOP, TOP, manifest, notes)
+
+    summary += write_model_report(model, flat, timing / "model_vs_flat.rpt")
+    (timing / "summary.txt").write_text("Flat timing and clocks across both levels, written by make handoff\n\n"
+                                        + "\n".join(summary) + "\n")
+    write_timing_manifest(timing, flat_files)
+
+    # Scaled copies of flat_timing.tcl
+    for copy in (work / "flat").rglob("*.spef"):
+        copy.unlink()
+    return summary
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--out", default="build/handoff", help="hand-off folder")
+    parser.add_argument("--work", default="build/handoff_work", help="work folder, emptied first")
+    parser.add_argument("--threads", type=int, default=6, help="timing sessions run side by side")
+    parser.add_argument("--partition-only", action="store_true",
+                        help="hand off the partition alone, while the top is still being built")
+    arguments = parser.parse_args()
+
+    started = time.monotonic()
+    try:
+        summary = handoff(arguments)
+    except HandoffError as error:
+        for line in str(error).splitlines():
+            print(f"HANDOFF FAIL: {line}")
+        sys.exit(1)
+    for line in summary:
+        print(line)
+    print(f"handoff: written to {arguments.out} in {time.monotonic() - started:.0f} s")
+
+
+if __name__ == "__main__":
+    main()
