@@ -12,7 +12,7 @@ THREADS ?= 4
 SIGNOFF  = signoff run -j $(THREADS)
 
 # make signoff runs the command at its own thread count, with the flags
-# given here: --record writes runs/signoff.csv, and make release adds
+# given here: --record writes runs/signoff.csv, and make release gives
 # --release.
 SIGNOFF_THREADS ?= 12
 SIGNOFF_FLAGS   ?=
@@ -89,10 +89,11 @@ signoff: views
 	$(MAKE) -k --no-print-directory checks || status=1; \
 	exit $$status
 
-# The release: the same build, with the command's release bars, recorded,
-# then the hand-off views.
+# The release: the same build, with the command's release bars, then the
+# hand-off views. A release run compares its figures with runs/signoff.csv,
+# which a run of its own records (make signoff SIGNOFF_FLAGS=--record).
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 	$(MAKE) --no-print-directory handoff
 
 clean:

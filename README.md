@@ -81,7 +81,7 @@ SG13G2 kit in `$PDK_ROOT` and the flow platform files in `$FLOW_HOME`.
 | `make place` | both levels through placement |
 | `make views` | both levels to GDS, with the partition's abstract and Liberty views |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
-| `make release` | `make signoff` with the command's release bars (`--release --record`), then `make handoff` |
+| `make release` | `make signoff` with the command's release bars (`--release`, which compares with runs/signoff.csv), then `make handoff` |
 | `make handoff` | the hand-off views of both levels and the flat timing and clock reports, from a built and signed-off build, under build/handoff |
 | `make checks` | flat timing, scan shift, four-state reset simulation, the antenna checks at the partition edge and the targets that signoff does not measure |
 | `make cases` | regenerates tests/cases from the reference model |
