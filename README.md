@@ -28,8 +28,10 @@ insertion, whole-domain skew, partition latency, utilization, channels, hold
 buffers, lockstep, the correction latency and the antenna ratios of the nets
 at the partition edge. The stricter antenna deck did not write its report in
 that run because of a fault in its script, which is fixed. Run again with
-the fixed script on run 20's GDS, it reported no item. signoff/pending is empty. The top's DRC ran
-without the kit's extra rules, as a release runs it above 10,000 cells.
+the fixed script on run 20's GDS, it reported no item. The partition-edge
+antenna check was run by hand on run 20 and is part of make checks since.
+signoff/pending is empty. The top's DRC ran without the kit's extra rules, as
+a release runs it above 10,000 cells.
 
 ## Targets and results
 
@@ -68,6 +70,16 @@ it. Runs are recorded in runs/. Run 20 was made with the flow of commit
 | antennas, merged top GDS, stricter deck | no item | no item (31 rules), run again after a script fault | make checks, run 20 |
 | mutants caught | within the bars | 96.7% and 90% (control) at the top, 93.3% and 80% in the partition | sign-off mutants, run 20 |
 | coverage | 90% of lines and branches | passed at both levels | sign-off coverage, run 20 |
+
+## Release
+
+Release 1.0 has not been made yet. Its build is `make release` from a clean
+checkout: both levels to GDS, the sign-off command in release mode on both
+levels, the own checks and `make handoff`. The first release build (run 21,
+commit ac6a522) reproduced run 20's databases exactly, but the command refused
+`--release` together with `--record`, and the corrected run did not finish.
+Until then the signed-off design is run 20 (commit 881ec89), and its hand-off
+views are rebuilt from a checkout by `make signoff` and then `make handoff`.
 
 ## Use
 
