@@ -43,5 +43,5 @@ that of the detailed router. A dash marks a figure that the stage does not give.
    19d  hop_estimator  sign-off   +0.368    -         +0.088     0         0    SIGNOFF PASS, skew 0.466 ns
    20   correlator     sign-off   +0.553    -         +0.030     0         0    clean build, SIGNOFF PASS
    20   hop_estimator  sign-off   +0.226    -         +0.102     0         0    clean build, SIGNOFF PASS
-   21   both           final      -         -         -          0         0    release build, stopped at sign-off
+   21   both           sign-off   +0.226    -         +0.030     0         0    release 1.0, --release PASS
    ===  =============  =========  ========  ========  =========  ========  ===  ===================================

@@ -73,13 +73,17 @@ it. Runs are recorded in runs/. Run 20 was made with the flow of commit
 
 ## Release
 
-Release 1.0 has not been made yet. Its build is `make release` from a clean
-checkout: both levels to GDS, the sign-off command in release mode on both
-levels, the own checks and `make handoff`. The first release build (run 21,
-commit ac6a522) reproduced run 20's databases exactly, but the command refused
-`--release` together with `--record`, and the corrected run did not finish.
-Until then the signed-off design is run 20 (commit 881ec89), and its hand-off
-views are rebuilt from a checkout by `make signoff` and then `make handoff`.
+Release 1.0 is commit 11e0d21 (tag v1.0). Its release build, run 21, was
+`make release` from a clean checkout into an empty build folder: both levels
+to GDS, the sign-off command in release mode on both levels, the own checks and
+`make handoff`. The flow's databases came out identical to run 20's. Both
+levels gave SIGNOFF PASS in release mode, with every recorded figure within the
+record of run 20, and every own check passed. Nothing is open. The first
+attempt stopped because the command refuses `--release` with `--record`, and
+the release run was made again at commit 11e0d21 in the same folder, where
+make found every flow stage up to date (runs/21_release_attempt.rst). The
+views are rebuilt from a checkout by `make release`, or by `make handoff` on a
+built and signed-off tree.
 
 ## Use
 
