@@ -44,4 +44,5 @@ that of the detailed router. A dash marks a figure that the stage does not give.
    20   correlator     sign-off   +0.553    -         +0.030     0         0    clean build, SIGNOFF PASS
    20   hop_estimator  sign-off   +0.226    -         +0.102     0         0    clean build, SIGNOFF PASS
    21   both           sign-off   +0.226    -         +0.030     0         0    release 1.0, --release PASS
+   22   both           sign-off   +0.226    -         +0.030     0         0    release from empty, one run, PASS
    ===  =============  =========  ========  ========  =========  ========  ===  ===================================

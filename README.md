@@ -81,7 +81,12 @@ levels gave SIGNOFF PASS in release mode, with every recorded figure within the
 record of run 20, and every own check passed. Nothing is open. The first
 attempt stopped because the command refuses `--release` with `--record`, and
 the release run was made again at commit 11e0d21 in the same folder, where
-make found every flow stage up to date (runs/21_release_attempt.rst). The
+make found every flow stage up to date (runs/21_release_attempt.rst). Run 22
+repeated the release build in one uninterrupted `make release` from an empty
+build folder at commit e74babf, which differs from 11e0d21 only in runs/ and
+this file, with version 1.6d of the sign-off command: SIGNOFF PASS in release
+mode at both levels, every own check passed, and every figure equal to run 20's
+(runs/22_release_rebuild.rst). The whole run took 71 minutes. The
 views are rebuilt from a checkout by `make release`, or by `make handoff` on a
 built and signed-off tree.
 
