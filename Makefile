@@ -47,9 +47,11 @@ test-early:
 # -----------------------------------------------------------------------------
 include checks.mk
 include handoff.mk
+include trial.mk
 
 # Run with -k, so that one failing check does not hide the others
-checks: flat-timing scan-shift reset-xsim targets antenna-strict partition-antennas
+checks: flat-timing scan-shift reset-xsim targets antenna-strict partition-antennas supply-sources \
+        current-density chip-trial
 
 # -----------------------------------------------------------------------------
 # Generated test cases

@@ -14,7 +14,8 @@ CHECK_STAGE ?= final
 STA          = sta -no_init -no_splash -exit
 OPENROAD_RUN = openroad -no_init -no_splash -exit
 
-.PHONY: flat-timing scan-shift reset-xsim targets antenna-strict partition-antennas
+.PHONY: flat-timing scan-shift reset-xsim targets antenna-strict partition-antennas supply-sources \
+        current-density
 
 # -----------------------------------------------------------------------------
 # Views by stage
@@ -132,3 +133,31 @@ partition-antennas:
 	@mkdir -p $(CHECKS_DIR)
 	$(OPENROAD_RUN) scripts/partition_antennas.tcl > $(CHECKS_DIR)/partition_antennas.log 2>&1; status=$$?; \
 	  tail -1 $(CHECKS_DIR)/partition_antennas.log; exit $$status
+
+# -----------------------------------------------------------------------------
+# Supply feed points
+# -----------------------------------------------------------------------------
+# The IR-drop feed points in the sign-off configurations must be those of
+# the built top, since both are read off its TopMetal2 straps.
+supply-sources:
+	@status=0; \
+	for level in hop_estimator correlator; do \
+	  $(PYTHON) scripts/supply_sources.py --level $$level --def build/hop_estimator/6_final.def \
+	    --check signoff/$${level}_sources.toml || status=1; \
+	done; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Supply current density
+# -----------------------------------------------------------------------------
+# Every resistor of the IR step's grids, both levels and both nets, against
+# the technology LEF's DCCURRENTDENSITY AVERAGE. {level} and {net} stand
+# in the paths, which can be set on the command line.
+DENSITY_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+DENSITY_CURRENTS ?= build/signoff/{level}/ir/{net}.current.csv
+DENSITY_LAYOUT   ?= build/signoff/{level}/layout/final.odb
+
+current-density:
+	$(PYTHON) scripts/current_density.py --tech-lef $(DENSITY_TECH_LEF) \
+	  --currents '$(DENSITY_CURRENTS)' --layout '$(DENSITY_LAYOUT)' \
+	  --work $(CHECKS_DIR)/current_density --report $(CHECKS_DIR)/current_density/report.txt

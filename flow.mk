@@ -85,6 +85,7 @@ final:           $(BUILD_DIR)/6_final.odb
 gds:             $(BUILD_DIR)/6_final.gds
 picture:         $(BUILD_DIR)/6_final.png
 abstract:        $(BUILD_DIR)/views/$(LEVEL).lef $(foreach corner,slow fast typ,$(BUILD_DIR)/views/$(LEVEL)_$(corner).lib) \
+                 $(foreach corner,slow fast typ,$(BUILD_DIR)/views/$(LEVEL)_test_$(corner).lib) \
                  $(BUILD_DIR)/clock_latency_budget.txt
 
 # -----------------------------------------------------------------------------
@@ -238,18 +239,34 @@ $(BUILD_DIR)/6_final.png: $(BUILD_DIR)/6_final.gds flow/picture.py
 # loaded takes the slow clock-to-output. The slow session also writes the
 # partition's clock latency budget.
 $(BUILD_DIR)/stamps/abstract: FORCE $(BUILD_DIR)/6_final.odb
-	$(call stamp,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/6_final.def flow/abstract.tcl flow/lef_antenna.py $(FLOW_COMMON) $(MACRO_TYP_LIBS),$(STAGE_SETTINGS))
+	$(call stamp,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/6_final.def flow/abstract.tcl \
+	  flow/lef_antenna.py flow/lef_outline.py $(FLOW_COMMON) $(MACRO_TYP_LIBS) $(TEST_SDC) $(TEST_BLOCK_LIBS),$(STAGE_SETTINGS))
 
 # The abstract writer leaves out each pin's gate and diffusion area, which
 # the level above needs for its antenna check and repair: lef_antenna.py
-# adds them from the routed DEF and the cells' LEFs.
+# adds them from the routed DEF and the cells' LEFs. At the top, the
+# obstructions are set to the whole outline, and cut clear of the TopMetal2
+# supply straps so that the chip can join them at the edges.
 $(BUILD_DIR)/views/$(LEVEL).lef: $(BUILD_DIR)/stamps/abstract
 	$(call run_stage,abstract_lef,CORNER=slow VIEW=lef $(OPENROAD) flow/abstract.tcl)
 	$(call run_stage,abstract_antenna,python3 flow/lef_antenna.py --lef $@ --def $(BUILD_DIR)/6_final.def \
 	  --cell-lefs $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS) --report $(REPORTS_DIR)/abstract_antenna.rpt)
+	$(if $(BLOCK_VIEWS),$(call run_stage,abstract_outline,python3 flow/lef_outline.py --lef $@ \
+	  --clear-layer TopMetal2 --spacing 2 --report $(REPORTS_DIR)/abstract_outline.rpt))
 
 $(BUILD_DIR)/views/$(LEVEL)_%.lib: $(BUILD_DIR)/stamps/abstract
 	$(call run_stage,abstract_$*,CORNER=$* VIEW=lib $(OPENROAD) flow/abstract.tcl)
+
+# The test views hold test_mode high and leave scan_en free, so that the
+# chip can time the scan enable. The top's are written over the partition's.
+TEST_SDC        = constraints/$(LEVEL)_shift.sdc
+TEST_BLOCK_LIBS = $(if $(BLOCK_VIEWS),$(foreach corner,slow fast typ,$(PARTITION_DIR)/views/$(PARTITION)_test_$(corner).lib))
+test_libs       = $(SRAMS:%=$(SRAM_DIR)/lib/%_$(1).lib) $(if $(BLOCK_VIEWS),$(PARTITION_DIR)/views/$(PARTITION)_test_$(2).lib)
+
+$(BUILD_DIR)/views/$(LEVEL)_test_%.lib: $(BUILD_DIR)/stamps/abstract
+	$(call run_stage,abstract_test_$*,CORNER=$* VIEW=lib TEST_VIEW=1 SDC=$(TEST_SDC) \
+	  MACRO_SLOW_LIBS="$(call test_libs,slow_1p08V_125C,slow)" MACRO_FAST_LIBS="$(call test_libs,fast_1p32V_m55C,fast)" \
+	  MACRO_TYP_LIBS="$(call test_libs,typ_1p20V_25C,typ)" $(OPENROAD) flow/abstract.tcl)
 
 $(BUILD_DIR)/clock_latency_budget.txt: $(BUILD_DIR)/views/$(LEVEL)_slow.lib
 	@test -s $@ || { echo "$@ was not written"; exit 1; }

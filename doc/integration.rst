@@ -158,8 +158,8 @@ the project's own simulation (make checks).
 ========
 
 ``make handoff`` writes the views of both levels from a signed-off build into
-build/handoff, one folder per level, each with a list that names every file and
-the stage that wrote it.
+build/handoff, one folder per level, each with a list that names every file,
+its SHA-256 checksum and the stage that wrote it.
 
 .. table:: Hand-off views
 
@@ -171,10 +171,25 @@ the stage that wrote it.
    LEVEL_slow/typ/fast.lib           timing model at each corner
    LEVEL.v                           final netlist
    LEVEL_slow/typ/fast.spef          extracted parasitics at each corner
-   LEVEL_func.sdc, LEVEL_shift.sdc   constraints of each mode
-   MANIFEST.txt                      each file and the stage that wrote it
+   LEVEL_MODE_CORNER.sdc             constraints of each mode at each corner
+   sdc_check.rpt                     the SDC files timed with the views alone
+   MANIFEST.txt                      each file, its checksum and its stage
    pins.txt, clock.rpt               the top's pins by edge, and its clk insertion
    ================================  ================================================
+
+The SDC files hold the constraints that sign-off timed, as the timer held them,
+with every boundary delay counted from the register clock pin nearest the mean
+clock arrival (``-reference_pin``). That pin differs by corner, so each mode has
+one file per corner. The files give their units (ns, pF, kOhm) and source no
+other file. Sign-off also times recovery, removal and inferred clock gating
+checks, which no SDC command switches on, so the chip's timer must enable them
+(in OpenSTA, ``sta_recovery_removal_checks_enabled`` and
+``sta_gated_clock_checks_enabled``). ``make handoff`` reads each file in a plain
+OpenSTA session that holds only the level's netlist, the SPEF of the corner, the
+kit's cell and SRAM Liberty files and, for the top, the partition's Liberty
+view. It fails unless the worst setup and hold slack and the slack at every
+endpoint agree with sign-off within 0.1 ps. ``make handoff-sdc-check`` runs this
+check alone.
 
 build/handoff/timing holds the flat timing of both levels in each mode and
 corner, every boundary path against its partition port budget, the clock
@@ -192,17 +207,16 @@ The items below rest on an estimate or were not checked, and are listed so
 that the chip's own checks can cover them.
 
 - The timing models are written by OpenSTA's write_timing_model from the
-  routed, extracted block, one corner a session, in functional mode. They hold
-  scalar boundary arcs, and scan_en, test_mode and the reserved out_status[7]
-  have none, so scan shift must be timed with the netlist and SPEF.
+  routed, extracted block, one corner a session, in functional mode, and hold
+  scalar boundary arcs. test_mode is a static pin and has no arc, and neither
+  has out_status[7], a reserved bit that is tied low. These views were written
+  with scan_en held at 0 and give it no arc, so scan shift and scan_en must be
+  timed with the netlist and SPEF. The head comment of each Liberty file states
+  this for its own pins.
 - Timed with the partition's model instead of flat, the top's boundary paths
   read up to 0.305 ns more setup slack and within 0.046 ns of the flat hold
   slack (build/handoff/timing/model_vs_flat.rpt, run 20). The block was
   signed off flat as well as on the model.
-- The SDC files of both levels source the sign-off command's helper
-  (/opt/signoff/sdc.tcl) for the mean clock arrival that the boundary delays
-  count from. Outside this machine, that arrival must be set by hand from the
-  table in section 5.
 - The typical corner is used only for power and the typical Liberty view. The
   block is signed off at the slow and fast corners.
 - The top's DRC was run without the kit's extra rules, which a release leaves

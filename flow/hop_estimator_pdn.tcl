@@ -6,13 +6,15 @@
 # Standard-cell grid
 # -----------------------------------------------------------------------------
 # Metal1 rails join TopMetal1 straps, which TopMetal2 straps cross. The
-# TopMetal2 straps are the top's supply pins.
+# TopMetal2 straps are the top's supply pins. TopMetal2 is the kit's top
+# metal, so the chip can only join them from the side: they run to the
+# west and east edges of the outline.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_layer
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $vertical_layer -width $vertical_width -pitch $vertical_pitch \
   -offset [expr {$vertical_pitch / 2}]
 add_pdn_stripe -grid core -layer $supply_layer -width $supply_width -pitch $supply_pitch \
-  -offset [expr {$supply_pitch / 2}]
+  -offset [expr {$supply_pitch / 2}] -extend_to_boundary
 add_pdn_connect -grid core -layers [list Metal1 $vertical_layer]
 add_pdn_connect -grid core -layers [list $vertical_layer $supply_layer]
 

@@ -14,6 +14,8 @@ import shutil
 import statistics
 import subprocess
 import sys
+import textwrap
+import threading
 import time
 from pathlib import Path
 
@@ -32,12 +34,19 @@ FLAT_RUNS = (("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "f
 # capacitance by corner, as flow/load.tcl does.
 CAPACITANCE_SCALE = {"slow": "1.12", "typ": "1", "fast": "0.88"}
 SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
+SRAM_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m55C"}
 LATENCY_TOLERANCE_NS = 0.2
 LIBERTY_CLOCK_TOLERANCE_NS = 0.010
 SKEW_MAX_NS = 0.6
 INSERTION_MAX_NS = 5.1
 SUPPLY_LAYER = "TopMetal2"
 SESSION_TIMEOUT_S = 1500
+# The plain session must give sign-off's slack within 0.1 ps, worst and at
+# every endpoint. Both are printed to 1 fs, so the tolerance covers rounding,
+# while a boundary delay counted from another corner's reference pin moves
+# endpoints by picoseconds.
+SLACK_TOLERANCE_NS = 0.0001
+SDC_CHECK_SESSIONS = 3
 STA = ["sta", "-no_init", "-no_splash", "-exit"]
 OPENROAD = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1"]
 
@@ -93,6 +102,7 @@ def level_inputs(level):
     }
     for corner in CORNERS:
         files[f"lib_{corner}"] = build / "views" / f"{level}_{corner}.lib"
+        files[f"test_lib_{corner}"] = build / "views" / f"{level}_test_{corner}.lib"
     for mode in MODES:
         files[f"sdc_{mode}"] = Path("constraints") / f"{level}_{mode}.sdc"
     if level == PARTITION:
@@ -130,24 +140,115 @@ def check_inputs(levels):
 
 
 def signoff_run(level):
-    """The sign-off verdict and per-corner parasitics of a run on this database, if one exists."""
+    """The sign-off verdict, per-corner parasitics and report of a run on this database, if one exists."""
     report = ROOT / "build" / "signoff" / level / "report.json"
     if not report.is_file():
-        return None, {}
+        return None, {}, None
     try:
         run = json.loads(report.read_text())
     except ValueError:
-        return None, {}
+        return None, {}, None
     odb = f"build/{level}/6_final.odb"
     if run.get("inputs", {}).get(odb) != sha256(ROOT / odb):
-        return None, {}
+        return None, {}, None
     parasitics = {}
     for corner, name in SIGNOFF_CORNERS.items():
         path = report.parent / "parasitics" / f"{name}.spef"
         if path.is_file():
             parasitics[corner] = path
     verdict = run.get("verdict", "unknown") + (" (partial run)" if run.get("not_run") else "")
-    return verdict, parasitics
+    return verdict, parasitics, run
+
+
+def sdc_commands(path):
+    """The commands of an SDC file, continuation lines joined and comments left out."""
+    commands, pending = [], ""
+    for line in Path(path).read_text().splitlines():
+        if not pending and (not line.strip() or line.lstrip().startswith("#")):
+            continue
+        if line.endswith("\\"):
+            pending += line[:-1] + " "
+            continue
+        commands.append(" ".join((pending + line).split()))
+        pending = ""
+    if pending:
+        raise HandoffError(f"{shown(path)} ends inside a command")
+    return commands
+
+
+def first_difference(expected, found):
+    missing = [command for command in expected if command not in set(found)]
+    extra = [command for command in found if command not in set(expected)]
+    if missing:
+        return f"'{missing[0][:160]}' is not held ({len(missing)} commands)"
+    if extra:
+        return f"'{extra[0][:160]}' is held but not written ({len(extra)} commands)"
+    return "the commands differ in number or order"
+
+
+# Settings of the sign-off session that no SDC command carries. The hand-off
+# SDC states them, and the plain session applies them.
+SESSION_SETTINGS = ("sta::set_analysis_type_cmd on_chip_variation", "sta::set_recovery_removal_checks_enabled 1",
+                    "sta::set_gated_clk_checks_enabled 1")
+
+
+def signoff_session(level, mode, corner, report):
+    """One sign-off timing session's constraints, checked to be whole, and the units they are written in."""
+    folder = ROOT / "build" / "signoff" / level / "timing" / mode / SIGNOFF_CORNERS[corner]
+    files = {name: folder / name for name in ("effective.sdc", "sta.tcl", "sta.tsv")}
+    missing = [name for name, path in files.items() if not path.is_file()]
+    if missing:
+        raise HandoffError(f"{shown(folder)} holds no {', '.join(missing)}")
+
+    # Inputs of the session
+    committed = f"constraints/{level}_{mode}.sdc"
+    if report.get("inputs", {}).get(committed) != sha256(ROOT / committed):
+        raise HandoffError(f"{committed} has changed since sign-off timed it")
+    script = files["sta.tcl"].read_text()
+    read = re.search(r'^set ::so::sdc \[list "([^"]+)"\]$', script, re.M)
+    if not read or Path(read.group(1)).name != Path(committed).name:
+        raise HandoffError(f"{shown(files['sta.tcl'])} does not read {committed} alone")
+    units = re.search(r"^\s*set_cmd_units -time (\S+) -capacitance (\S+) -resistance (\S+)\n"
+                      r"(?:.*\n)*?\s*constraints effective\.sdc$", script, re.M)
+    if not units:
+        raise HandoffError(f"{shown(files['sta.tcl'])} gives no units for effective.sdc")
+    unstated = [setting for setting in SESSION_SETTINGS if setting not in script]
+    if unstated:
+        raise HandoffError(f"{shown(files['sta.tcl'])} lacks {', '.join(unstated)}, which the hand-off SDC states")
+
+    # What the session held
+    rows = [line.split("\t") for line in files["sta.tsv"].read_text().splitlines()]
+    if not rows or rows[-1] != ["end"]:
+        raise HandoffError(f"{shown(files['sta.tsv'])} is cut short")
+    # The session's read-back passes over current_design.
+    commands = [command for command in sdc_commands(files["effective.sdc"]) if not command.startswith("current_design")]
+    read_back = sum(1 for row in rows if row[0] == "sdc")
+    if read_back != len(commands):
+        raise HandoffError(f"{shown(files['effective.sdc'])} holds {len(commands)} commands, and the session "
+                           f"read back {read_back}")
+    names = {command.split()[0] for command in commands}
+    lost = sorted({row[1] for row in rows if row[0] == "call"} - names)
+    if lost:
+        raise HandoffError(f"{shown(files['effective.sdc'])} lacks {', '.join(lost)}, which the constraints called")
+    nearest = {row[1].split(",", 1)[1] for row in rows if row[0] == "nearest"}
+    references = set(re.findall(r"-reference_pin \[get_pins \{([^}]+)\}\]", files["effective.sdc"].read_text()))
+    if not references or references != nearest:
+        raise HandoffError(f"{shown(files['effective.sdc'])} counts from {sorted(references)}, and at_mean_arrival "
+                           f"chose {sorted(nearest)}")
+    worst = {row[1]: float(row[2]) for row in rows if row[0] == "worst"}
+    for side, check in (("max", "setup"), ("min", "hold")):
+        key = f"{check}_slack_{mode}_{SIGNOFF_CORNERS[corner]}_ns"
+        figure_value = report.get("figures", {}).get(key)
+        if side not in worst or not isinstance(figure_value, (int, float)) or abs(worst[side] - figure_value) > 1e-6:
+            raise HandoffError(f"{shown(files['sta.tsv'])} does not give the sign-off figure {key}")
+    return {"effective": files["effective.sdc"], "units": units.groups(), "reference": sorted(references)}
+
+
+def kit_libraries(corner):
+    return {"HANDOFF_CELL_LIB": f"{os.environ['FLOW_HOME']}/platforms/ihp-sg13g2/lib/"
+                                f"sg13g2_stdcell_{SIGNOFF_CORNERS[corner]}.lib",
+            "HANDOFF_SRAM_DIR": f"{os.environ['PDK_ROOT']}/ihp-sg13g2/libs.ref/sg13g2_sram/lib",
+            "HANDOFF_SRAM_CORNER": SRAM_CORNERS[corner]}
 
 
 # -----------------------------------------------------------------------------
@@ -180,6 +281,115 @@ def write_spefs(level, folder, parasitics, manifest):
             scaled_spef(source, target, CAPACITANCE_SCALE[corner])
             manifest.append((target.name, f"final stage (flow/final.tcl), build/{level}/6_final.spef with its "
                                           f"capacitance scaled {CAPACITANCE_SCALE[corner]} by handoff.py"))
+
+
+SDC_PREAMBLE = ("set_units", "set_operating_conditions")
+
+
+def sdc_header(level, mode, corner, session):
+    rule = "# " + "-" * 77
+    paragraphs = [
+        f"Written by scripts/handoff.py from the constraints that the sign-off timing session held for "
+        f"constraints/{level}_{mode}.sdc at this corner. Every boundary delay counts from the register clock pin "
+        f"nearest the mean clock arrival at this corner ({', '.join(session['reference'])}), which differs by corner.",
+        "Sign-off also times recovery, removal and inferred clock gating checks, which no SDC command switches on "
+        "(in OpenSTA, sta_recovery_removal_checks_enabled and sta_gated_clock_checks_enabled).",
+    ]
+    lines = [rule, f"# {level}_{mode}_{corner}.sdc: {level}, {mode} mode, {SIGNOFF_CORNERS[corner]}", rule]
+    for paragraph in paragraphs:
+        lines += [f"# {line}" for line in textwrap.wrap(paragraph, 77, break_long_words=False)] + ["#"]
+    lines[-1:] = ["set_units -time ns -capacitance pF -resistance kOhm",
+                  "set_operating_conditions -analysis_type on_chip_variation", ""]
+    return "\n".join(lines) + "\n"
+
+
+# The hand-off SDC files are taken from the constraints that each sign-off
+# timing session wrote back (effective.sdc), since those are what it timed.
+# A separate session would have to repeat sign-off's reading of the layout
+# to pick the same reference pins. Each file is checked whole against the
+# session's own records, then rewritten in library units.
+def write_sdcs(level, folder, work, report, manifest, view_libs):
+    if report is None:
+        raise HandoffError(f"no sign-off run of build/{level}/6_final.odb was found, and the hand-off SDC files "
+                           "are the constraints of its timing sessions")
+    for mode in MODES:
+        for corner in CORNERS:
+            session = signoff_session(level, mode, corner, report)
+            name = f"{level}_{mode}_{corner}"
+            written, read_back = work / "sdc" / f"{name}.sdc", work / "sdc" / f"{name}_signoff_units.sdc"
+            log = work / "sdc" / f"{name}.log"
+            environment = {"HANDOFF_DESIGN": level, "HANDOFF_NETLIST": str(folder / f"{level}.v"),
+                           "HANDOFF_VIEW_LIBS": " ".join(str(path) for path in view_libs(corner)),
+                           "HANDOFF_EFFECTIVE": str(session["effective"]),
+                           "HANDOFF_SIGNOFF_UNITS": " ".join(session["units"]),
+                           "HANDOFF_OUT": str(written), "HANDOFF_ROUNDTRIP": str(read_back), **kit_libraries(corner)}
+            status = run(STA + ["scripts/handoff_sdc.tcl"], log, environment, timeout=300)
+            if status != 0 or not written.is_file():
+                failure = [line for line in log.read_text().splitlines() if line.startswith("HANDOFF SDC FAIL")]
+                raise HandoffError(failure[0][len("HANDOFF SDC FAIL: "):] if failure else
+                                   f"the timer could not rewrite {shown(session['effective'])} ({status}); see {shown(log)}")
+            if sdc_commands(read_back) != sdc_commands(session["effective"]):
+                raise HandoffError(f"{shown(session['effective'])} read into OpenSTA and written back differs: "
+                                   + first_difference(sdc_commands(session["effective"]), sdc_commands(read_back)))
+
+            # The timer's own banner gives way to the file's.
+            body = written.read_text().splitlines(keepends=True)
+            if not body[1].startswith("# Created by write_sdc"):
+                raise HandoffError(f"{shown(written)} does not open with the timer's banner")
+            target = folder / f"{name}.sdc"
+            target.write_text(sdc_header(level, mode, corner, session) + "".join(body[3:]))
+            manifest.append((target.name, f"signoff run on this database, {shown(session['effective'])}, "
+                                          "in library units by handoff.py"))
+
+
+def pin_notes(level, lib, netlist, test_view=False):
+    """Head comment on the scan and test pins, held against the view's arcs."""
+    arcs, pins = read_liberty_arcs(lib)
+    timed = lambda pin: {(related, kind) for owner, related, kind in arcs if owner == pin}
+    for pin in ("scan_en", "test_mode") + (("out_status[7]",) if level == TOP else ()):
+        if pin not in pins:
+            raise HandoffError(f"{shown(lib)} has no pin {pin}")
+    if timed("test_mode"):
+        raise HandoffError(f"{shown(lib)} gives test_mode timing arcs, and it is a static pin")
+
+    synchronizers = "every reset synchronizer passes" if level == TOP else "the reset synchronizer passes"
+    notes = [f"test_mode is a static pin. It is held at 0 in functional operation and at 1 for scan test, where "
+             f"{synchronizers} rst_n straight through, so that the scan tester controls the reset (specification, "
+             "section 5.2). It has no timing arcs and must not switch while clk runs."]
+    scan = timed("scan_en")
+    if test_view:
+        kinds = {kind for _, kind in scan}
+        if {related for related, _ in scan} != {"clk"} or not any(kind.startswith("setup") for kind in kinds) \
+                or not any(kind.startswith("hold") for kind in kinds):
+            raise HandoffError(f"{shown(lib)} times scan_en by {sorted(scan)}, not by setup and hold against clk")
+        notes.append("This is the test view. It was written from the shift constraints with test_mode held at 1 "
+                     "and scan_en free, so scan_en is timed against clk with setup and hold arcs. Functional "
+                     f"paths are timed with the functional view, {level}_CORNER.lib.")
+    else:
+        if scan:
+            raise HandoffError(f"{shown(lib)} gives scan_en arcs, and the functional view holds it at 0")
+        notes.append(f"This is the functional view. It was written with scan_en and test_mode held at 0 and gives "
+                     f"scan_en no arc. scan_en is static in functional operation, and its setup and hold against "
+                     f"clk are given by the test view, {level}_test_CORNER.lib.")
+
+    if level == TOP:
+        if timed("out_status[7]"):
+            raise HandoffError(f"{shown(lib)} gives the reserved out_status[7] a timing arc")
+        text = Path(netlist).read_text()
+        net = re.search(r"^\s*assign out_status\[7\] = (\S+?)\s*;", text, re.M)
+        if not net or not re.search(r"sg13g2_tielo \S+ \(\.L_LO\(" + re.escape(net.group(1)) + r"\)\);", text):
+            raise HandoffError(f"{shown(netlist)} does not tie out_status[7] low")
+        notes.append("out_status[7] is a reserved bit of out_status, tied low, so the view gives it no arc "
+                     "(interface specification, section 5.3).")
+    return notes
+
+
+def comment_lines(paragraphs):
+    lines = []
+    for paragraph in paragraphs:
+        lines += [f" * {line}" for line in textwrap.wrap(paragraph, 88)]
+        lines.append(" *")
+    return lines
 
 
 def read_lef_pins(path):
@@ -375,8 +585,8 @@ def write_partition_lef(source, target, budgets, periods, latency):
     target.write_text("\n".join(out) + "\n")
 
 
-def liberty_header(level, corner, budgets, periods, latency):
-    lines = [f"/*", f" * {level} hand-off timing view, {SIGNOFF_CORNERS[corner]}", " *",
+def liberty_header(level, corner, budgets, periods, latency, notes):
+    lines = [f"/*", f" * {level} hand-off timing view, {SIGNOFF_CORNERS[corner]}", " *", *comment_lines(notes),
              f" * Clock latency budget: {latency:.3f} ns from the clk pin to the mean clock arrival at the",
              f" * partition registers, at {SIGNOFF_CORNERS['slow']}. Every placement must see its registers",
              f" * within {LATENCY_TOLERANCE_NS:.1f} ns of it.", " *",
@@ -404,7 +614,7 @@ def check_lef_reads(lef_paths, work, name):
         raise HandoffError(f"openroad could not read {', '.join(str(shown(path)) for path in lef_paths)}; see {shown(log)}")
 
 
-def write_partition(folder, work, verdict, parasitics):
+def write_partition(folder, work, verdict, parasitics, report):
     files = {key: ROOT / path for key, path in level_inputs(PARTITION).items()}
     manifest = []
 
@@ -429,27 +639,32 @@ def write_partition(folder, work, verdict, parasitics):
     # Timing views
     for corner in CORNERS:
         target = folder / f"{PARTITION}_{corner}.lib"
-        header = liberty_header(PARTITION, corner, budgets, periods, latency)
+        notes = pin_notes(PARTITION, files[f"lib_{corner}"], files["netlist"])
+        header = liberty_header(PARTITION, corner, budgets, periods, latency, notes)
         target.write_text(header + files[f"lib_{corner}"].read_text())
-        manifest.append((target.name, f"abstract stage (flow/abstract.tcl, {corner} session), budgets added by handoff.py"))
+        manifest.append((target.name, f"abstract stage (flow/abstract.tcl, {corner} session), budgets and pin "
+                                      "notes added by handoff.py"))
+        target = folder / f"{PARTITION}_test_{corner}.lib"
+        notes = pin_notes(PARTITION, files[f"test_lib_{corner}"], files["netlist"], test_view=True)
+        header = liberty_header(PARTITION, corner, budgets, periods, latency, notes)
+        target.write_text(header + files[f"test_lib_{corner}"].read_text())
+        manifest.append((target.name, f"abstract stage (flow/abstract.tcl, {corner} test session), budgets and "
+                                      "pin notes added by handoff.py"))
 
     # Netlist, parasitics and constraints
     shutil.copyfile(files["netlist"], folder / f"{PARTITION}.v")
     manifest.append((f"{PARTITION}.v", "final stage (flow/final.tcl), build/correlator/6_final.v"))
     write_spefs(PARTITION, folder, parasitics, manifest)
-    for mode in MODES:
-        shutil.copyfile(files[f"sdc_{mode}"], folder / f"{PARTITION}_{mode}.sdc")
-        manifest.append((f"{PARTITION}_{mode}.sdc", f"constraints/{PARTITION}_{mode}.sdc, as committed"))
+    write_sdcs(PARTITION, folder, work, report, manifest, lambda corner: [])
 
     notes = [
         f"Sign-off of this database: {verdict or 'no sign-off run of this 6_final.odb was found'}.",
         f"Clock latency budget {latency:.3f} ns at {SIGNOFF_CORNERS['slow']} "
         f"(build/correlator/clock_latency_budget.txt, written by the abstract stage).",
         f"LEF: {antenna}.",
-        "The SDC files source /opt/signoff/sdc.tcl, the sign-off command's helper, for at_mean_arrival.",
+        SDC_NOTE,
     ]
-    write_manifest(folder, PARTITION, manifest, notes)
-    return latency
+    return latency, manifest, notes
 
 
 # -----------------------------------------------------------------------------
@@ -503,7 +718,7 @@ def write_pins_table(path, lef, size, pins):
     return supply_rows, counts
 
 
-def write_top(folder, work, verdict, parasitics):
+def write_top(folder, work, verdict, parasitics, report):
     files = {key: ROOT / path for key, path in level_inputs(TOP).items()}
     manifest = []
 
@@ -522,37 +737,53 @@ def write_top(folder, work, verdict, parasitics):
 
     # Timing views
     for corner in CORNERS:
-        shutil.copyfile(files[f"lib_{corner}"], folder / f"{TOP}_{corner}.lib")
-        manifest.append((f"{TOP}_{corner}.lib", f"abstract stage (flow/abstract.tcl, {corner} session)"))
+        notes = pin_notes(TOP, files[f"lib_{corner}"], files["netlist"])
+        header = "\n".join(["/*", f" * {TOP} hand-off timing view, {SIGNOFF_CORNERS[corner]}", " *",
+                            *comment_lines(notes)[:-1], " */"]) + "\n"
+        (folder / f"{TOP}_{corner}.lib").write_text(header + files[f"lib_{corner}"].read_text())
+        manifest.append((f"{TOP}_{corner}.lib", f"abstract stage (flow/abstract.tcl, {corner} session), pin notes "
+                                                "added by handoff.py"))
+        notes = pin_notes(TOP, files[f"test_lib_{corner}"], files["netlist"], test_view=True)
+        header = "\n".join(["/*", f" * {TOP} hand-off test view, {SIGNOFF_CORNERS[corner]}", " *",
+                            *comment_lines(notes)[:-1], " */"]) + "\n"
+        (folder / f"{TOP}_test_{corner}.lib").write_text(header + files[f"test_lib_{corner}"].read_text())
+        manifest.append((f"{TOP}_test_{corner}.lib", f"abstract stage (flow/abstract.tcl, {corner} test session), "
+                                                     "pin notes added by handoff.py"))
 
     # Netlist, parasitics and constraints
     shutil.copyfile(files["netlist"], folder / f"{TOP}.v")
     manifest.append((f"{TOP}.v", "final stage (flow/final.tcl), build/hop_estimator/6_final.v"))
     write_spefs(TOP, folder, parasitics, manifest)
-    for mode in MODES:
-        shutil.copyfile(files[f"sdc_{mode}"], folder / f"{TOP}_{mode}.sdc")
-        manifest.append((f"{TOP}_{mode}.sdc", f"constraints/{TOP}_{mode}.sdc, as committed"))
+    write_sdcs(TOP, folder, work, report, manifest,
+               lambda corner: [folder.parent / PARTITION / f"{PARTITION}_{corner}.lib"])
 
     supplies = ", ".join(f"{row[0]} on {row[2]}" for row in sorted(supply_rows))
     notes = [
         f"Sign-off of this database: {verdict or 'no sign-off run of this 6_final.odb was found'}.",
         f"LEF: supply pins {supplies}; signal pins " + ", ".join(f"{edge} {count}" for edge, count in counts.items())
         + f"; {antenna}.",
-        "The SDC files source /opt/signoff/sdc.tcl, the sign-off command's helper, for at_mean_arrival.",
+        SDC_NOTE,
         "The design holds four instances of correlator; its views are in ../correlator.",
     ]
     return manifest, notes
 
 
-def write_manifest(folder, level, manifest, notes):
+def checksummed(folder, manifest):
+    """Manifest rows with each file's SHA-256, the manifest itself last and without one."""
     listed = {name for name, _ in manifest} | {"MANIFEST.txt"}
-    present = {path.name for path in folder.iterdir()} | {"MANIFEST.txt"}
+    present = {str(path.relative_to(folder)) for path in folder.rglob("*") if path.is_file()} | {"MANIFEST.txt"}
     if present != listed:
         raise HandoffError(f"{shown(folder)}: files {sorted(present ^ listed)} are not in step with the manifest")
+    rows = [(name, sha256(folder / name), stage) for name, stage in manifest]
+    return table(("file", "sha256", "written by"), rows + [("MANIFEST.txt", "-", "scripts/handoff.py")])
+
+
+def write_manifest(folder, level, manifest, notes):
+    rows = checksummed(folder, manifest)
     with open(folder / "MANIFEST.txt", "w") as handle:
         handle.write(f"{level} hand-off views, written by make handoff (scripts/handoff.py) from a finished build.\n"
-                     "Stages are those of flow.mk.\n\n")
-        handle.write(table(("file", "written by"), manifest + [("MANIFEST.txt", "scripts/handoff.py")]))
+                     "Stages are those of flow.mk, and sha256 is each file's SHA-256 checksum.\n\n")
+        handle.write(rows)
         handle.write("\n" + "\n".join(notes) + "\n")
 
 
@@ -581,6 +812,111 @@ def handoff_session(view, corner, out, work):
     }
     log = work / f"{view}_{corner}.log"
     return run(STA + ["scripts/handoff_timing.tcl"], log, environment), log
+
+
+def sdc_check_session(level, mode, corner, out, work, gate):
+    folder, name = out / level, f"{level}_{mode}_{corner}"
+    views = [out / PARTITION / f"{PARTITION}_{corner}.lib"] if level == TOP else []
+    environment = {
+        "HANDOFF_FOLDER": str(out), "HANDOFF_DESIGN": level, "HANDOFF_SDC": str(folder / f"{name}.sdc"),
+        "HANDOFF_NETLIST": str(folder / f"{level}.v"), "HANDOFF_SPEF": str(folder / f"{level}_{corner}.spef"),
+        "HANDOFF_VIEW_LIBS": " ".join(str(path) for path in views), **kit_libraries(corner),
+        "HANDOFF_OUT": str(work / "sdc_check" / f"{name}.txt"),
+        "HANDOFF_ENDPOINTS": str(work / "sdc_check" / f"{name}_endpoints.tsv"),
+        "HANDOFF_ROUNDTRIP": str(work / "sdc_check" / f"{name}_read.sdc"),
+    }
+    log = work / "sdc_check" / f"{name}.log"
+    with gate:
+        return run(STA + ["scripts/handoff_sdc_check.tcl"], log, environment), log
+
+
+def sdc_check_results(sessions, reports, out, work):
+    """Rows of each level's SDC check, and the failures."""
+    rows, errors = {}, []
+    for (level, mode, corner), future in sessions.items():
+        status, log = future.result()
+        name = f"{level}_{mode}_{corner}"
+        result = work / "sdc_check" / f"{name}.txt"
+        if status != 0 or not result.is_file():
+            failure = [line for line in log.read_text().splitlines() if line.startswith("HANDOFF SDC FAIL")]
+            errors.append(failure[0][len("HANDOFF SDC FAIL: "):] if failure else
+                          f"the {name}.sdc session ended with {status}; see {shown(log)}")
+            continue
+
+        # Every line held
+        handed = [command for command in sdc_commands(out / level / f"{name}.sdc")
+                  if command.split()[0] not in SDC_PREAMBLE]
+        held = sdc_commands(work / "sdc_check" / f"{name}_read.sdc")
+        if handed != held:
+            errors.append(f"{level} {name}.sdc: {first_difference(handed, held)} by the plain session")
+            continue
+
+        # Worst slack against sign-off
+        plain = {}
+        for line in result.read_text().splitlines():
+            fields = line.split()
+            if len(fields) != 2 or fields[0] not in ("setup", "hold"):
+                raise HandoffError(f"{shown(result)}: unparsed line {line}")
+            plain[fields[0]] = float(fields[1])
+        # Every endpoint against the sign-off session's own list
+        signed_ends = {}
+        tsv = ROOT / "build" / "signoff" / level / "timing" / mode / SIGNOFF_CORNERS[corner] / "sta.tsv"
+        for line in tsv.read_text().splitlines():
+            fields = line.split("\t")
+            if fields[0] == "slack":
+                signed_ends[(fields[1], fields[5])] = float(fields[4])
+        plain_ends = {}
+        for line in (work / "sdc_check" / f"{name}_endpoints.tsv").read_text().splitlines():
+            side, pin, value = line.split("\t")
+            plain_ends[(side, pin)] = float(value)
+        if not signed_ends or set(signed_ends) != set(plain_ends):
+            apart = sorted(set(signed_ends) ^ set(plain_ends))
+            errors.append(f"{level} {name}.sdc: {len(apart)} endpoints are timed in only one of sign-off and the "
+                          f"plain session, such as {' '.join(apart[0]) if apart else 'all'}")
+            continue
+        spread, at = max((abs(plain_ends[key] - value), key) for key, value in signed_ends.items())
+        if spread > SLACK_TOLERANCE_NS:
+            errors.append(f"{level} {name}.sdc: slack at {at[1]} ({at[0]}) is {plain_ends[at]:.6f} ns, "
+                          f"sign-off {signed_ends[at]:.6f} ns")
+
+        row = [mode, corner]
+        for check in ("setup", "hold"):
+            key = f"{check}_slack_{mode}_{SIGNOFF_CORNERS[corner]}_ns"
+            signed = reports[level].get("figures", {}).get(key)
+            if not isinstance(signed, (int, float)) or check not in plain:
+                errors.append(f"{level} {name}.sdc: no {check} figure from sign-off ({key}) or from the plain session")
+                break
+            difference = plain[check] - signed
+            row += [f"{signed:.6f}", f"{plain[check]:.6f}", f"{difference * 1000:+.3f}"]
+            if abs(difference) > SLACK_TOLERANCE_NS:
+                errors.append(f"{level} {name}.sdc: worst {check} slack {plain[check]:.6f} ns, sign-off {signed:.6f} ns")
+        else:
+            rows.setdefault(level, []).append(row + [len(signed_ends), f"{spread * 1000:.3f}"])
+    return rows, errors
+
+
+def write_sdc_report(folder, level, rows):
+    views = f"{level}.v, the hand-off SPEF of the corner, the kit's cell and SRAM Liberty of the corner"
+    if level == TOP:
+        views += f" and the {PARTITION} hand-off Liberty view of the corner"
+    with open(folder / "sdc_check.rpt", "w") as handle:
+        handle.write(f"{level} hand-off SDC files timed by plain OpenSTA\n\n")
+        handle.write("\n".join(textwrap.wrap(
+            f"Each SDC file was read by scripts/handoff_sdc_check.tcl in an OpenSTA session (sta) that holds only "
+            f"{views}, with recovery, removal and clock gating checks enabled as in sign-off. The session refuses "
+            "to source or read any file outside the hand-off folder, fails on any message while it reads the SDC, "
+            "and writes its constraints back to show that it holds every command of the file. Its worst setup and "
+            "hold slack (ns) are set against the sign-off figures of the level, and the slack at every endpoint "
+            "against the sign-off session's, each with a tolerance of "
+            f"{SLACK_TOLERANCE_NS * 1000:.1f} ps. Differences are in ps.", 100)) + "\n\n")
+        handle.write(table(("mode", "corner", "sign-off setup", "plain setup", "setup diff", "sign-off hold",
+                            "plain hold", "hold diff", "endpoints", "endpoint diff"), rows))
+
+
+SDC_NOTE = ("There is one SDC file for each mode and corner, since the register clock pin that the boundary delays "
+            "count from differs by corner. Each holds the constraints that sign-off timed at that corner, with "
+            "every boundary delay resolved, and sources no other file. sdc_check.rpt shows each read by plain "
+            "OpenSTA with the hand-off views alone, at the sign-off worst slack.")
 
 
 def read_session(path):
@@ -886,10 +1222,13 @@ def write_timing_manifest(timing, flat_files):
             rows.append((f"{mode}_{corner}/{name}", "scripts/flat_timing.tcl"))
     rows += [("clock_groups.rpt", "scripts/handoff.py, from scripts/handoff_timing.tcl flat sessions"),
              ("model_vs_flat.rpt", "scripts/handoff.py, from scripts/handoff_timing.tcl model and flat sessions"),
+             ("top_model_vs_netlist.rpt", "scripts/model_accuracy.py, from scripts/model_accuracy.tcl sessions"),
              ("summary.txt", "scripts/handoff.py")]
+    listing = checksummed(timing, rows)
     with open(timing / "MANIFEST.txt", "w") as handle:
-        handle.write("Flat timing and clock reports across both levels, written by make handoff (scripts/handoff.py)\n\n")
-        handle.write(table(("file", "written by"), rows + [("MANIFEST.txt", "scripts/handoff.py")]))
+        handle.write("Flat timing and clock reports across both levels, written by make handoff (scripts/handoff.py).\n"
+                     "sha256 is each file's SHA-256 checksum.\n\n")
+        handle.write(listing)
         handle.write("\nscripts/flat_timing.tcl reads each level's 6_final.v and its 6_final.spef, scaled by corner as\n"
                      "sign-off scales it. The other reports read the hand-off SPEF files of ../correlator and\n"
                      "../hop_estimator.\n")
@@ -905,7 +1244,8 @@ def handoff(arguments):
 
     if work.exists():
         shutil.rmtree(work)
-    (work / "flat").mkdir(parents=True)
+    for name in ("flat", "sdc", "sdc_check"):
+        (work / name).mkdir(parents=True)
     # The top's views and the flat reports stand on the partition's, so
     # none of them outlives a new partition hand-off.
     folders = [out / name for name in (*LEVELS, "timing")]
@@ -925,7 +1265,7 @@ def handoff(arguments):
 
 def write_handoff(arguments, levels, out, work):
     runs = {level: signoff_run(level) for level in levels}
-    for level, (verdict, parasitics) in runs.items():
+    for level, (verdict, parasitics, _) in runs.items():
         source = f"sign-off parasitics for {', '.join(parasitics)}" if parasitics else "the flow's extraction, scaled"
         print(f"handoff: {level}: sign-off {verdict or 'not run on this database'}, SPEF from {source}")
 
@@ -936,22 +1276,43 @@ def write_handoff(arguments, levels, out, work):
         for mode, corner in FLAT_RUNS:
             flat_runs[(mode, corner)] = pool.submit(flat_timing_session, mode, corner, work)
 
-    sessions = {}
+    sessions, checks = {}, {}
+    gate = threading.BoundedSemaphore(SDC_CHECK_SESSIONS)
     try:
-        latency = write_partition(out / PARTITION, work, *runs[PARTITION])
+        latency, partition_manifest, partition_notes = write_partition(out / PARTITION, work, *runs[PARTITION])
+        for mode in MODES:
+            for corner in CORNERS:
+                checks[(PARTITION, mode, corner)] = pool.submit(sdc_check_session, PARTITION, mode, corner, out, work, gate)
         if not arguments.partition_only:
             manifest, notes = write_top(out / TOP, work, *runs[TOP])
             for view, corner in (("flat", "slow"), ("flat", "fast"), ("flat", "typ"), ("model", "slow"), ("model", "fast")):
                 sessions[(view, corner)] = pool.submit(handoff_session, view, corner, out, work)
+            for mode in MODES:
+                for corner in CORNERS:
+                    checks[(TOP, mode, corner)] = pool.submit(sdc_check_session, TOP, mode, corner, out, work, gate)
     except HandoffError:
         pool.shutdown(wait=True, cancel_futures=True)
         raise
     pool.shutdown(wait=True)
+
+    # Hand-off SDC files in a plain session
+    sdc_rows, errors = sdc_check_results(checks, {level: runs[level][2] for level in levels}, out, work)
+    sdc_summary, summary = [], []
+    if not errors:
+        for level in levels:
+            write_sdc_report(out / level, level, sdc_rows[level])
+            largest = max(abs(float(value)) for row in sdc_rows[level] for value in (row[4], row[7], row[9]))
+            sdc_summary.append(f"sdc check {level}: {len(sdc_rows[level])} files read by plain OpenSTA, worst and "
+                               f"endpoint slack within {largest:.3f} ps of sign-off")
+        partition_manifest.append(("sdc_check.rpt", "scripts/handoff.py, from scripts/handoff_sdc_check.tcl sessions"))
+        write_manifest(out / PARTITION, PARTITION, partition_manifest, partition_notes)
     if arguments.partition_only:
-        return ["partition hand-off written, without the top and the flat reports"]
+        if errors:
+            raise HandoffError("\n".join(errors))
+        return sdc_summary + ["partition hand-off written, without the top and the flat reports"]
 
     # Session results
-    errors, summary, flat_files = [], [], {}
+    flat_files = {}
     timing = out / "timing"
     for (mode, corner), future in flat_runs.items():
         status, log = future.result()
@@ -1000,6 +1361,20 @@ def write_handoff(arguments, levels, out, work):
     summary += write_clock_reports(flat, latency, timing, out / TOP, lib_text)
     manifest.append(("clock.rpt", "scripts/handoff.py, from scripts/handoff_timing.tcl flat sessions and the "
                                   "Liberty views' clock tree arcs"))
+    manifest.append(("sdc_check.rpt", "scripts/handoff.py, from scripts/handoff_sdc_check.tcl sessions"))
+
+    # Top's functional views with slew tables, timed against its netlist
+    # A separate process, since model_accuracy.py imports this module.
+    log = work / "model_accuracy.log"
+    status = run([sys.executable, "scripts/model_accuracy.py", "--out", str(out), "--work", str(work),
+                  "--threads", str(min(arguments.threads, 3))], log)
+    if status != 0:
+        failure = [line for line in log.read_text().splitlines() if line.startswith("MODEL ACCURACY FAIL")]
+        raise HandoffError(f"model accuracy failed ({failure[0] if failure else status}); see {shown(log)}")
+    summary += [line for line in log.read_text().splitlines() if line.startswith("top model vs netlist")]
+    manifest = [(name, f"scripts/model_accuracy.py, merged from scripts/model_slews.tcl models, pin notes by "
+                       "handoff.py") if re.fullmatch(rf"{TOP}_(slow|typ|fast)\.lib", name) else (name, stage)
+                for name, stage in manifest]
     write_manifest(out / TOP, TOP, manifest, notes)
 
     summary += write_model_report(model, flat, timing / "model_vs_flat.rpt")
@@ -1010,7 +1385,32 @@ def write_handoff(arguments, levels, out, work):
     # Scaled copies of flat_timing.tcl
     for copy in (work / "flat").rglob("*.spef"):
         copy.unlink()
-    return summary
+    return sdc_summary + summary
+
+
+def check_sdcs(arguments):
+    """The SDC check alone, on a hand-off already written."""
+    out, work = ROOT / arguments.out, ROOT / arguments.work
+    levels = [level for level in LEVELS if (out / level).is_dir()]
+    if not levels:
+        raise HandoffError(f"{arguments.out} holds no hand-off")
+    if (work / "sdc_check").exists():
+        shutil.rmtree(work / "sdc_check")
+    (work / "sdc_check").mkdir(parents=True)
+    reports = {}
+    for level in levels:
+        reports[level] = signoff_run(level)[2]
+        if reports[level] is None:
+            raise HandoffError(f"no sign-off run of build/{level}/6_final.odb was found")
+
+    gate = threading.BoundedSemaphore(SDC_CHECK_SESSIONS)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=min(arguments.threads, SDC_CHECK_SESSIONS)) as pool:
+        checks = {(level, mode, corner): pool.submit(sdc_check_session, level, mode, corner, out, work, gate)
+                  for level in levels for mode in MODES for corner in CORNERS}
+    rows, errors = sdc_check_results(checks, reports, out, work)
+    if errors:
+        raise HandoffError("\n".join(errors))
+    return [f"sdc check {level} {' '.join(str(cell) for cell in row)}" for level in levels for row in rows[level]]
 
 
 def main():
@@ -1020,18 +1420,21 @@ def main():
     parser.add_argument("--threads", type=int, default=6, help="timing sessions run side by side")
     parser.add_argument("--partition-only", action="store_true",
                         help="hand off the partition alone, while the top is still being built")
+    parser.add_argument("--sdc-check-only", action="store_true",
+                        help="time the SDC files of a written hand-off in plain OpenSTA, and nothing else")
     arguments = parser.parse_args()
 
     started = time.monotonic()
     try:
-        summary = handoff(arguments)
+        summary = check_sdcs(arguments) if arguments.sdc_check_only else handoff(arguments)
     except HandoffError as error:
         for line in str(error).splitlines():
             print(f"HANDOFF FAIL: {line}")
         sys.exit(1)
     for line in summary:
         print(line)
-    print(f"handoff: written to {arguments.out} in {time.monotonic() - started:.0f} s")
+    done = "SDC files checked" if arguments.sdc_check_only else "written to"
+    print(f"handoff: {done} {arguments.out} in {time.monotonic() - started:.0f} s")
 
 
 if __name__ == "__main__":

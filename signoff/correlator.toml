@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # correlator.toml: sign-off configuration of the correlation partition
 # -----------------------------------------------------------------------------
-include = "signoff/correlator.limits.toml"
+include = ["signoff/correlator.limits.toml", "signoff/correlator_sources.toml"]
 design  = "designs/correlator.json"
 
 [files]

@@ -104,6 +104,7 @@ SG13G2 kit in `$PDK_ROOT` and the flow platform files in `$FLOW_HOME`.
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
 | `make release` | `make signoff` with the command's release bars (`--release`, which compares with runs/signoff.csv), then `make handoff` |
 | `make handoff` | the hand-off views of both levels and the flat timing and clock reports, from a built and signed-off build, under build/handoff |
+| `make handoff-sdc-check` | times each hand-off SDC file in plain OpenSTA with the hand-off views alone, against the sign-off slack (also part of `make handoff`) |
 | `make checks` | flat timing, scan shift, four-state reset simulation, the antenna checks at the partition edge and the targets that signoff does not measure |
 | `make cases` | regenerates tests/cases from the reference model |
 
