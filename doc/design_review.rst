@@ -91,14 +91,14 @@ unchanged.
    ====  ========  ====================================================  ===================================================  ==========================================
    id    severity  failing case                                          fix                                                  covered by
    ====  ========  ====================================================  ===================================================  ==========================================
-   H1    high      The top's TopMetal2 supply straps stop 4.8 um inside  The straps run to the west and east edges, and      make chip-trial on the 1.0 and 1.1
+   H1    high      The top's TopMetal2 supply straps stop 4.8 um inside  The straps run to the west and east edges, and       make chip-trial on the 1.0 and 1.1
                    the west and east edges under an obstruction of the   flow/lef_outline.py sets every obstruction to the    abstracts (run 24), and lef_outline.py,
                    whole outline. TopMetal2 is the kit's top metal, so   outline and cuts TopMetal2 clear of the straps. The  which stops the abstract stage when a
                    the chip has no legal way to join the supply.         script stops if a strap does not reach both edges.   strap stops short
    H2    high      The IR drop was computed with every strap fed along   The top is fed at both ends of each TopMetal2        sign-off ir in the release run, and make
                    its whole length (0.05%), which no chip grid does.    strap, and a partition where the top's straps via    checks supply-sources, which fails when
                                                                          down onto its TopMetal1 pins. The feed points are    the feed points differ from the layout
-                                                                         read off the top's DEF by scripts/supply_sources.py.
+                                                                         read off the top's DEF by a script.
    H3    medium    The sign-off command does not judge current density   scripts/current_density.py judges every resistor of  make checks current-density, seen to fail
                    in the supply wires and vias.                         the IR step against the technology LEF's DC limits.  on a LEF without a limit and on raised
                                                                                                                               currents (run 24)
@@ -106,12 +106,13 @@ unchanged.
                    helper by an absolute path, so they cannot be read    constraints, one per mode and corner, with every     seen to fail on an SDC that sources the
                    on another machine.                                   boundary delay resolved to a reference pin.          helper (run 24)
    H5    medium    The top's Liberty views give scan_en no arc, so the   A test view of each level, written from the shift    the pin notes of make handoff, which fail
-                   chip cannot time the scan enable. Written free in     constraints with test_mode at 1 and scan_en free,    when a functional view times scan_en or a
-                   functional mode, scan_en misses setup by 3.97 ns at   stands beside each functional view. test_mode is     test view does not (run 23, run 24)
-                   the top, and the top's repair stops.                  stated as a static pin.
+                   chip cannot time the scan enable. Functional views    constraints with test_mode at 1 and scan_en free,    when a functional view times scan_en or a
+                   written with scan_en free made the top's repair       stands beside each functional view. test_mode is     test view does not (run 23, run 24)
+                   start 1.57 ns worse and stop, and scan_en misses      stated as a static pin.
+                   setup by 2.58 ns at 115 MHz at the top's port.
    H6    medium    Input constraints in the views are scalars, and the   The top's hand-off views give every constraint as a  top_model_vs_netlist.rpt and
                    partition model reads up to 0.305 ns more setup       table over the input transition. The causes and      model_vs_flat.rpt in make handoff, with
-                   slack than flat timing. The top's own view was never  the margin by path class are given in the           the margins in the integration notes
+                   slack than flat timing. The top's own view was never  the margin by path class are given in the            the margins in the integration notes
                    compared with its netlist.                            integration notes.
    H7    low       The kit's extra DRC rules were never run to the end   One run of the extra rules on the 1.1 top GDS with   run 25
                    on the top's GDS.                                     doubled time-outs, recorded in the run table.

@@ -14,7 +14,9 @@ asynchronous reset, ``rst_n``. The chip carries eight copies, one per uplink
 beam. Each copy holds four placements of the hardened partition ``correlator``
 and ten SRAMs. The ports and word formats are given in the interface
 specification. Figures below come from run 20, the clean build recorded in the
-run table, unless another run is named.
+run table, unless another run is named. Release 1.1 (runs 24 and 26) changed
+the supply straps, the views and the constraint files, and left the logic and
+its timing as they were.
 
 2. Placement at the chip level
 ==============================
@@ -22,8 +24,9 @@ run table, unless another run is named.
 The block is 3,830 x 1,532 um (5.868 mm2). Its rows stop 4.8 um inside the
 outline, and every pin lies on the outline, so no halo is needed: a
 neighbouring block or a chip route may come up to the outline. The abstract
-obstructs every layer from Metal1 to TopMetal2 over the whole outline, and no
-chip wire may cross the block.
+obstructs every layer from Metal1 to TopMetal2 over the whole outline, except
+that TopMetal2 is kept 2 um clear of each supply strap, and no chip wire may
+cross the block.
 
 The input link faces the channelizer on the west edge and the output link the
 dehop NCO on the east edge. The block may be placed in R0 or MX. MX moves the
@@ -63,29 +66,57 @@ pin.
 4. Supply
 =========
 
-VDD and VSS are the block's TopMetal2 straps, 5.0 um wide, running west to
-east across the whole block at a pitch of 75.6 um for each net, VDD and VSS
-alternating 37.8 um apart. There are 20 straps of each net. The chip's grid
-must join each strap, from above or at its west and east ends.
+VDD and VSS are the block's TopMetal2 straps, 5.0 um wide, running from the
+west edge to the east edge of the outline at a pitch of 75.6 um for each net,
+VDD and VSS alternating 37.8 um apart. There are 20 straps of each net.
+TopMetal2 is the kit's top metal, so the chip's grid must join each strap at
+its west and east ends, with TopMetal2 of its own that stays on the strap's
+5 um. The chip-level trial (``make chip-trial``) joins two copies, R0 and MX,
+in this way and passes check_power_grid and routing.
 
 .. table:: Supply at the workload
 
-   ====================================  ==================  =================
+   ====================================  ==================  ==================
    quantity                              value               source
-   ====================================  ==================  =================
+   ====================================  ==================  ==================
    supply voltage                        1.20 V typical
    power at the workload                 97.1 mW             sign-off power
    of which partitions and SRAMs         89.2 mW             sign-off power
-   supply current at the workload        81 mA
-   static IR drop, top grid              0.05% (0.61 mV)     sign-off ir
-   static IR drop, inside a partition    0.05% (0.57 mV)     sign-off ir
-   ====================================  ==================  =================
+   supply current at the workload        80.9 mA             current density
+   largest current at one strap end      3.01 mA             current density
+   static IR drop, top grid              0.50% (5.95 mV)     sign-off ir
+   static IR drop, inside a partition    0.05% (0.58 mV)     sign-off ir
+   ====================================  ==================  ==================
 
 Power is that of the sign-off workload (the bench's workload test, 313.8 us)
-at the typical corner. The block's static IR-drop budget of 3% a rail is split into 1.0% for the top's
-grid and 2.0% inside a partition, both counted from the TopMetal2 straps with
-every strap as a source. The chip's grid therefore must deliver the supply to
-the straps with its own drop counted on top of these shares.
+at the typical corner, and the figures are those of run 26. The top's drop is
+computed with each net fed at the west and east ends of its 20 straps, 1 um
+inside the outline. Its worst point is correlator_1's supply pin at (1,500.6,
+833.6) um for VDD and correlator_2's at (2,263.0, 833.3) um for VSS, in the
+middle of the die. A partition's drop is computed with each net fed where the
+top's TopMetal2 straps via down onto its TopMetal1 pins (170 VDD and 180 VSS
+points, the same in all four placements), and its worst point is a Metal1
+rail at (124.8, 313.7) um in the partition's own coordinates. The block's static IR-drop limit
+of 3% a rail is split into 1.0% for the top's grid and 2.0% inside a
+partition. The two levels use at most 0.55% together, so the chip's grid may
+drop up to 2.45% of the supply on the way to the strap ends and keep the
+total within 3%. The current that each strap end carries is given below,
+and build/checks/current_density/report.txt lists it end by end.
+
+.. table:: Current at the strap ends, run 26
+
+   ====  ====  ====  ============  ============  ============
+   net   end   ends  smallest      largest       total
+   ====  ====  ====  ============  ============  ============
+   VDD   west  20    1.08 mA       3.01 mA       42.3 mA
+   VDD   east  20    1.21 mA       2.69 mA       38.7 mA
+   VSS   west  20    1.05 mA       2.92 mA       43.4 mA
+   VSS   east  20    0.99 mA       2.53 mA       37.6 mA
+   ====  ====  ====  ============  ============  ============
+
+Every supply wire and via carries at most 32% of the DC
+current density that the kit's technology LEF allows (Metal1 inside a cell's
+own pin), and TopMetal2 at most 5%.
 
 5. Clock
 ========
@@ -133,6 +164,77 @@ sign-off configuration.
    every port in scan shift    10 ns        sg13g2_buf_8        10 fF
    ==========================  ===========  ==================  ===============
 
+scan_en and test_mode are held at 0 in functional operation. scan_en fans out
+to every scan flop and misses setup by 2.58 ns at 115 MHz, so it must switch
+only in scan test, where the test views time it (section 9).
+
+6.1 Accuracy of the timing views
+--------------------------------
+
+Both levels' Liberty views are written by OpenSTA's write_timing_model from the
+routed, extracted level, one corner a session. Output arcs are indexed by load
+and are derated where they are used. Every setup and hold constraint is
+computed without the 5% timing derate, and the timer does not derate a check,
+so the derate inside the block is missing from every input constraint. The
+figures below come from the model accuracy sessions on run 22's build, and
+runs 24 and 26 reproduced the top's table exactly.
+
+The partition's views hold scalar constraints, computed with the SDC's driving
+cells, which give 0.023 to 0.037 ns at the slow corner and 0.010 to 0.015 ns
+at the fast corner. The top presents 0.43 to 0.96 ns on the broadcast, readout
+request and scan inputs at the slow corner, and 0.02 to 0.04 ns at the fast
+corner. The table below splits the partition model's error on its worst pins
+into its causes, in ns of slack that the model claims and flat timing does not
+have.
+
+.. table:: Partition model against flat, worst pins
+
+   ================  =====  ======  ======  ==========  ======
+   class             check  total   derate  input slew  clock
+   ================  =====  ======  ======  ==========  ======
+   broadcast         setup  +0.286  +0.103  +0.222      -0.048
+   readout_request   setup  +0.307  +0.101  +0.242      -0.045
+   scan_in           setup  +0.305  +0.082  +0.237      -0.047
+   rst_n             setup  +0.124  +0.009  +0.066      +0.015
+   readout_data      setup  +0.045  none    none        +0.068
+   broadcast         hold   +0.047  +0.045  -0.001      +0.008
+   scan_in           hold   +0.024  +0.036  -0.004      +0.011
+   ================  =====  ======  ======  ==========  ======
+
+The clock column is the real transition at the partition's clk pin less the
+effect of the pin's lumped capacitance on the top's clock net. The remainder
+of each total (at most 0.034 ns) comes from the wire and pin capacitance at
+the data pin.
+
+The top's hand-off functional views give each setup and hold constraint as a
+table over the constrained pin's transition (0.05 to 0.8 ns), merged from
+views written at each transition, so the chip's own drivers are taken into
+account. The driving cell's delay is not part of these tables. Each output
+has one clock-to-output arc, taken from the longest path, so a hold check on
+an output whose shortest path is much shorter reads the long one. The test
+views hold scalars computed with the shift constraints' sg13g2_buf_8 drivers.
+
+The top's functional view was timed against the top's netlist, SPEF and
+partition views at its own ports (build/handoff/timing/top_model_vs_netlist.rpt).
+A chip-level path timed with the top's view must keep the margin below. For
+rst_n and scan_in the margin includes the partition model's error, since
+those paths enter a partition. A path with less than its margin must be timed
+with the netlists and SPEF of both levels.
+
+.. table:: Margin on the top's functional view
+
+   ===================================  =========  =========
+   ports                                setup      hold
+   ===================================  =========  =========
+   in_valid, in_data                    0.26 ns    0.09 ns
+   in_ready                             0          1.17 ns
+   out_ready                            0.29 ns    0.09 ns
+   out_valid, out_data, out_status      0          0.01 ns
+   rst_n                                0.32 ns    none
+   scan_in                              0.46 ns    0.10 ns
+   scan_out                             0          0.01 ns
+   ===================================  =========  =========
+
 7. Reset
 ========
 
@@ -168,7 +270,8 @@ its SHA-256 checksum and the stage that wrote it.
    ================================  ================================================
    LEVEL.gds                         layout, partitions and SRAMs merged at the top
    LEVEL.lef                         abstract with supply and pin antenna figures
-   LEVEL_slow/typ/fast.lib           timing model at each corner
+   LEVEL_slow/typ/fast.lib           functional timing view at each corner
+   LEVEL_test_slow/typ/fast.lib      test view, test_mode at 1 and scan_en free
    LEVEL.v                           final netlist
    LEVEL_slow/typ/fast.spef          extracted parasitics at each corner
    LEVEL_MODE_CORNER.sdc             constraints of each mode at each corner
@@ -191,11 +294,20 @@ view. It fails unless the worst setup and hold slack and the slack at every
 endpoint agree with sign-off within 0.1 ps. ``make handoff-sdc-check`` runs this
 check alone.
 
+The functional views are written with scan_en and test_mode held at 0 and
+give neither an arc. The test views are written from the shift constraints
+with test_mode held at 1 and scan_en free, so they give scan_en its setup and
+hold against clk, and they time scan shift. test_mode is a static pin in both,
+with no arc, and must not switch while clk runs. out_status[7] is a reserved
+bit of out_status, tied low, and has no arc. The head comment of each Liberty
+file states this for its own pins, and make handoff fails if a view does not
+agree with its comment.
+
 build/handoff/timing holds the flat timing of both levels in each mode and
 corner, every boundary path against its partition port budget, the clock
 report by leaf group at each corner with each partition placement's latency
-against the budget, and the comparison of the partition's model with flat
-timing.
+against the budget, the comparison of the partition's model with flat timing,
+and the comparison of the top's functional view with its netlist.
 
 The partition's views carry its port budgets and its clock-latency budget. They
 are needed only to rebuild or to time the top with the partition as a model.
@@ -206,23 +318,29 @@ are needed only to rebuild or to time the top with the partition as a model.
 The items below rest on an estimate or were not checked, and are listed so
 that the chip's own checks can cover them.
 
-- The timing models are written by OpenSTA's write_timing_model from the
-  routed, extracted block, one corner a session, in functional mode, and hold
-  scalar boundary arcs. test_mode is a static pin and has no arc, and neither
-  has out_status[7], a reserved bit that is tied low. These views were written
-  with scan_en held at 0 and give it no arc, so scan shift and scan_en must be
-  timed with the netlist and SPEF. The head comment of each Liberty file states
-  this for its own pins.
+- The timing views leave the 5% derate out of their constraints and give each
+  output one clock-to-output arc, so chip-level paths must keep the margins of
+  section 6.1. The test views were not compared with the netlist.
 - Timed with the partition's model instead of flat, the top's boundary paths
   read up to 0.305 ns more setup slack and within 0.046 ns of the flat hold
-  slack (build/handoff/timing/model_vs_flat.rpt, run 20). The block was
-  signed off flat as well as on the model.
+  slack (build/handoff/timing/model_vs_flat.rpt). The block was signed off
+  flat as well as on the model.
 - The typical corner is used only for power and the typical Liberty view. The
   block is signed off at the slow and fast corners.
-- The top's DRC was run without the kit's extra rules, which a release leaves
-  out above 10,000 cells. The partition's DRC ran with them.
+- The top's DRC in sign-off runs without the kit's extra rules, which a
+  release leaves out above 10,000 cells. They were run once on the 1.1 top's
+  GDS with doubled time-outs (run 25): every deck finished, the longest after
+  172 minutes, and none found an item. The partition's DRC runs with them.
+- The DRC of both levels takes the kit's SRAMs as black boxes. Read whole
+  (run 25), the SRAMs' own Metal1 pin shapes lie off the 5 nm grid (rule
+  metal1_pin_Offgrid, 4,096 markers in the eight partition SRAMs), so a chip
+  DRC that reads the kit's SRAMs whole will show them.
 - A stricter copy of the kit's antenna deck, which counts only real diodes,
   runs on the top's merged GDS in make checks, and reported no item on run
   20's GDS.
-- The IR drop was computed with every TopMetal2 strap as a source, not with the
-  chip's bumps or pads.
+- The IR drop of each level is computed from its own feed points (section 4),
+  and the two levels' drops are added as a bound. The chip's grid up to the
+  strap ends is not part of the figures.
+- The partition's abstract obstructs its layers from 4.655 to 775.2 um in x
+  and up to 1,342.53 um in y, as OpenROAD wrote it. It is used only inside the
+  top.

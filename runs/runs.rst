@@ -45,4 +45,9 @@ that of the detailed router. A dash marks a figure that the stage does not give.
    20   hop_estimator  sign-off   +0.226    -         +0.102     0         0    clean build, SIGNOFF PASS
    21   both           sign-off   +0.226    -         +0.030     0         0    release 1.0, --release PASS
    22   both           sign-off   +0.226    -         +0.030     0         0    release from empty, one run, PASS
+   23   both           sign-off   -         -         -          -         -    IR at the real feed, 0.49% top
+   23   hop_estimator  eco        -3.968    -2891.3   +0.275     -         -    scan_en-free views, ECO stopped
+   24   both           sign-off   +0.226    -         +0.030     0         0    straps to the edges, PASS, 0.50% IR
+   25   hop_estimator  drc        -         -         -          -         -    extra rules: 0 items, 175 min
+   26   both           sign-off   +0.226    -         +0.030     0         0    release 1.1, --release PASS
    ===  =============  =========  ========  ========  =========  ========  ===  ===================================

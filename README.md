@@ -18,62 +18,117 @@ in a row above the corridor, the sample-buffer SRAMs in the west and the supply
 straps of both levels. It is drawn from the GDS by flow/picture.py. The
 partition's picture is in the specification's floorplan section.
 
-**Status: signed off at run 20.** The RTL is frozen (doc/specification.rst,
-section 10). One `make signoff` from a clean checkout of commit 881ec89 into an
-empty build folder (run 20) gave SIGNOFF PASS on the partition and on the top,
-with the outline goals of both levels, and runs/signoff.csv comes from that
-run. Every project check passed on it: flat timing of both levels in both
-modes, scan shift through every chain, the four-state reset simulation,
-insertion, whole-domain skew, partition latency, utilization, channels, hold
-buffers, lockstep, the correction latency and the antenna ratios of the nets
-at the partition edge. The stricter antenna deck did not write its report in
-that run because of a fault in its script, which is fixed. Run again with
-the fixed script on run 20's GDS, it reported no item. The partition-edge
-antenna check was run by hand on run 20 and is part of make checks since.
-signoff/pending is empty. The top's DRC ran without the kit's extra rules, as
-a release runs it above 10,000 cells.
+**Status: release 1.1, signed off at run 26.** The RTL is frozen
+(doc/specification.rst, section 10) and unchanged since release 1.0. Release
+1.1 corrects the hand-off: the top's supply straps reach the west and east
+edges of the outline, where a chip-level trial joins them, the IR drop is
+computed at the real feed points, the hand-off constraint files read without
+the sign-off command's helper, and test views time scan_en. `make release` from
+a clean checkout of the release commit into an empty build folder (run 26)
+gave SIGNOFF PASS in release mode on the partition and on the top, and every
+project check passed. signoff/pending is empty. runs/signoff.csv is the record
+of run 20, against which the release runs compare.
 
 ## Targets and results
 
 The table gives each target with its measured figure and the run that gave
-it. Runs are recorded in runs/. Run 20 was made with the flow of commit
-881ec89.
+it. Runs are recorded in runs/. Run 26 is the release build of 1.1. Its
+figures equal those of run 20, the clean build of 1.0, except where the table
+of the 1.1 release below names a change, and the skew, which reads 0.503 ns
+against 0.504 ns.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| hop time (throughput) | at most 4,600 cycles | 4,272 cycles | sign-off bench, run 20 |
-| correction latency | at most 561 cycles | 552 cycles | sign-off bench, run 20 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS | run 20 |
-| partition outline | at most 1,053,000 um2 | 780 x 1,350 um, 1,053,000 um2 | sign-off goals, run 20 |
-| partition setup slack, slow | 0 ns | +0.553 ns | run 20 |
-| partition hold slack | 0 ns | +0.030 ns | run 20 |
-| partition IR drop | at most 2.0% | 0.05% | run 20 |
-| partition utilization | 52% | 53.0% | make checks, run 20 |
-| partition clock latency budget | one value | 1.306 ns in this build | run 20 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS | run 20 |
-| top outline | 2.5:1, at most 5,867,560 um2 | 3,830 x 1,532 um, 5,867,560 um2 | sign-off goals, run 20 |
-| top setup slack, slow | 0 ns | +0.226 ns | run 20 |
-| top hold slack | 0 ns | +0.102 ns | run 20 |
-| top clock slew, typ | at most 150 ps | 89.4 ps | run 20 |
-| top IR drop | at most 1.0% | 0.05% | run 20 |
-| top DRC | clean | clean, partitions and SRAMs as black boxes, no extra rules | run 20 |
-| top LVS | clean | clean, partitions as black boxes | run 20 |
-| flat timing, both levels | met, with port budgets | setup +0.245 ns, hold +0.081 ns, every port budget met | make checks, run 20 |
-| clock insertion | at most 5.1 ns | 3.609 ns | make checks, run 20 |
-| skew, whole domain | at most 0.6 ns | 0.504 ns slow, 0.296 ns fast | make checks, run 20 |
-| partition latency in all four placements | within 0.2 ns of the budget | within 0.038 ns | make checks, run 20 |
-| channels between partitions | at most 25 um | 20.16 um | make checks, run 20 |
-| scan chains | at most 1,300 flops | 12 x 990 at the top (a partition chain, a latch and 256 own flops), 3 x 734 a partition | scan shift, run 20 |
-| hold buffers | under 8% of cell area | 5.29% top, 1.77% partition | make checks, run 20 |
-| lockstep broadcast and readout | same cycle | 0 faults in the flat cone check | make checks, run 20 |
-| antennas at the partition edge | no ratio over the limit | 0 of 304 nets, worst 182 of 200 | make checks, run 20 |
-| antennas, merged top GDS, stricter deck | no item | no item (31 rules), run again after a script fault | make checks, run 20 |
-| mutants caught | within the bars | 96.7% and 90% (control) at the top, 93.3% and 80% in the partition | sign-off mutants, run 20 |
-| coverage | 90% of lines and branches | passed at both levels | sign-off coverage, run 20 |
+| hop time (throughput) | at most 4,600 cycles | 4,272 cycles | sign-off bench, run 26 |
+| correction latency | at most 561 cycles | 552 cycles | sign-off bench, run 26 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS | run 26 |
+| partition outline | at most 1,053,000 um2 | 780 x 1,350 um, 1,053,000 um2 | sign-off goals, run 26 |
+| partition setup slack, slow | 0 ns | +0.553 ns | run 26 |
+| partition hold slack | 0 ns | +0.030 ns | run 26 |
+| partition IR drop | at most 2.0% | 0.05% (0.58 mV), fed where the top's straps via down | sign-off ir, run 26 |
+| partition utilization | 52% | 53.0% | make checks, run 26 |
+| partition clock latency budget | one value | 1.306 ns in this build | run 26 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS | run 26 |
+| top outline | 2.5:1, at most 5,867,560 um2 | 3,830 x 1,532 um, 5,867,560 um2 | sign-off goals, run 26 |
+| top setup slack, slow | 0 ns | +0.226 ns | run 26 |
+| top hold slack | 0 ns | +0.102 ns | run 26 |
+| top clock slew, typ | at most 150 ps | 89.4 ps | run 26 |
+| top IR drop | at most 1.0% | 0.50% (5.95 mV), fed at the strap ends | sign-off ir, run 26 |
+| supply current density | within the kit's DC limits | at most 32% of a limit (Metal1 in a cell pin), TopMetal2 5% | make checks, run 26 |
+| chip-level trial | supply joined, routed, no open | two copies joined and routed, 0 violations, 0 opens | make checks, run 26 |
+| top DRC | clean | clean, partitions and SRAMs as black boxes, no extra rules | run 26 |
+| top DRC, the kit's extra rules | clean | no item in the six extra-rule decks (175 minutes); the kit's SRAM pins inside the partitions are off the 5 nm grid | run 25 |
+| top LVS | clean | clean, partitions as black boxes | run 26 |
+| flat timing, both levels | met, with port budgets | setup +0.245 ns, hold +0.081 ns, every port budget met | make checks, run 26 |
+| clock insertion | at most 5.1 ns | 3.609 ns | make checks, run 26 |
+| skew, whole domain | at most 0.6 ns | 0.503 ns slow, 0.296 ns fast | make checks, run 26 |
+| partition latency in all four placements | within 0.2 ns of the budget | within 0.038 ns | make checks, run 26 |
+| channels between partitions | at most 25 um | 20.16 um | make checks, run 26 |
+| scan chains | at most 1,300 flops | 12 x 990 at the top (a partition chain, a latch and 256 own flops), 3 x 734 a partition | scan shift, run 26 |
+| hold buffers | under 8% of cell area | 5.29% top, 1.77% partition | make checks, run 26 |
+| lockstep broadcast and readout | same cycle | 0 faults in the flat cone check | make checks, run 26 |
+| antennas at the partition edge | no ratio over the limit | 0 of 304 nets, worst 182 of 200 | make checks, run 26 |
+| antennas, merged top GDS, stricter deck | no item | no item (31 rules) | make checks, run 26 |
+| mutants caught | within the bars | 96.7% and 90% (control) at the top, 93.3% and 80% in the partition | sign-off mutants, run 26 |
+| coverage | 90% of lines and branches | passed at both levels | sign-off coverage, run 26 |
 
-## Release
+## Release 1.1
 
-Release 1.0 is commit 11e0d21 (tag v1.0). Its release build, run 21, was
+Release 1.1 is commit e4c82fa. It changes the hand-off of 1.0 and leaves the
+RTL, the partition's layout and the top's netlist as they were. Each change
+answers a hand-off finding in doc/design_review.rst (H1 to H7).
+
+- The top's TopMetal2 supply straps run to the west and east edges of the
+  outline, and the abstract's obstructions cover the whole outline with
+  TopMetal2 kept clear of the straps. `make chip-trial` joins and routes two
+  copies of the abstract in a trial chip, and fails on the 1.0 abstract.
+- The IR drop is computed at the feed points of the real grid: the top at both
+  ends of each strap, and the partition where the top's straps via down onto
+  its pins. The top's drop rose from 0.05% to 0.50% against its share of
+  1.0%. `make checks` compares the feed points with the layout and judges the
+  DC current density of every supply wire and via.
+- The hand-off SDC files are sign-off's own constraints with every boundary
+  delay resolved, one per mode and corner, and `make handoff` reads each in a
+  plain OpenSTA session at the sign-off slack.
+- Each level has a test view beside its functional views, which times
+  scan_en. The top's functional views give their constraints as tables over
+  the input transition, and the margins that a chip-level path must keep on
+  them are given in the integration notes.
+- The kit's extra DRC rules were run once on the top's GDS (run 25), with
+  doubled time-outs. All six decks finished, the longest after 172 minutes,
+  and found nothing. That run read the partitions whole and marked 4,096
+  Metal1 pin shapes of the kit's SRAMs inside them as off the 5 nm grid,
+  which the release's DRC, with the kit's SRAMs as black boxes, does not
+  read.
+
+The table below sets the figures of both releases side by side where they
+differ or where 1.1 adds one. Every other figure in the targets table is the
+same in both.
+
+| figure | 1.0 (run 22) | 1.1 (run 26) |
+|---|---|---|
+| top IR drop | 0.05%, fed along every strap | 0.50% (5.95 mV), fed at the strap ends |
+| partition IR drop | 0.05%, fed along every strap | 0.05% (0.58 mV), fed at the top's via points |
+| supply strap ends | 4.8 um inside the west and east edges | at the edges |
+| chip-level trial | fails, 160 of 160 joins not legal | passes, 0 violations, 0 opens |
+| hand-off SDC files | 2 a level, source the helper | 6 a level, self-contained, read at the sign-off slack |
+| scan_en in the top's views | no arc | setup and hold in the test views |
+| input constraints in the top's views | scalars | tables over the input transition |
+
+The release build, run 26, was `make release` from a clean checkout of commit
+e4c82fa into an empty build folder. Both levels gave SIGNOFF PASS in release
+mode, every own check passed, and the whole run took 66 minutes
+(runs/26_release_1_1.rst). The 1.1 views are those that `make handoff` wrote
+in that run from the release build. They are rebuilt from a checkout by
+`make release`, or by `make handoff` on a built and signed-off tree. Nothing
+is open, and the weaknesses that remain are listed in the integration notes,
+section 10.
+
+## Release 1.0
+
+Release 1.0 is commit 11e0d21. It was tagged v1.0 in the working clone, and the
+tag is not kept in this repository, so the commit names the release. Its
+release build, run 21, was
 `make release` from a clean checkout into an empty build folder: both levels
 to GDS, the sign-off command in release mode on both levels, the own checks and
 `make handoff`. The flow's databases came out identical to run 20's. Both
@@ -86,9 +141,8 @@ repeated the release build in one uninterrupted `make release` from an empty
 build folder at commit e74babf, which differs from 11e0d21 only in runs/ and
 this file, with version 1.6d of the sign-off command: SIGNOFF PASS in release
 mode at both levels, every own check passed, and every figure equal to run 20's
-(runs/22_release_rebuild.rst). The whole run took 71 minutes. The
-views are rebuilt from a checkout by `make release`, or by `make handoff` on a
-built and signed-off tree.
+(runs/22_release_rebuild.rst). The whole run took 71 minutes. Release 1.0
+still builds from its commit with `make release`.
 
 ## Use
 
@@ -105,7 +159,9 @@ SG13G2 kit in `$PDK_ROOT` and the flow platform files in `$FLOW_HOME`.
 | `make release` | `make signoff` with the command's release bars (`--release`, which compares with runs/signoff.csv), then `make handoff` |
 | `make handoff` | the hand-off views of both levels and the flat timing and clock reports, from a built and signed-off build, under build/handoff |
 | `make handoff-sdc-check` | times each hand-off SDC file in plain OpenSTA with the hand-off views alone, against the sign-off slack (also part of `make handoff`) |
-| `make checks` | flat timing, scan shift, four-state reset simulation, the antenna checks at the partition edge and the targets that signoff does not measure |
+| `make checks` | flat timing, scan shift, four-state reset simulation, the antenna checks at the partition edge, the supply feed points and current density, the chip-level trial and the targets that signoff does not measure |
+| `make chip-trial` | joins and routes two copies of the top's abstract in a trial chip (`TRIAL_LEF` names another abstract) |
+| `make current-density` | the DC current density of both levels' supply wires and vias against the technology LEF, from sign-off's IR step |
 | `make cases` | regenerates tests/cases from the reference model |
 
 ## Documents
