@@ -8,8 +8,14 @@ export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR    := /tmp
 
 PYTHON      ?= /usr/bin/python3
-CHECKS_DIR  := build/checks
+CHECKS_DIR  ?= build/checks
 CHECK_STAGE ?= final
+
+# The top under check: its build folder, its sign-off run and the design
+# file of its RTL. make checks-clipped points them at the ECO'd top.
+TOP_BUILD   ?= build/hop_estimator
+TOP_SIGNOFF ?= hop_estimator
+TOP_DESIGN  ?= design.json
 
 STA          = sta -no_init -no_splash -exit
 OPENROAD_RUN = openroad -no_init -no_splash -exit
@@ -25,14 +31,19 @@ OPENROAD_RUN = openroad -no_init -no_splash -exit
 # netlist and placement-estimated parasitics from each 4_place.odb and
 # times with ideal clocks, since no tree exists yet. The netlist is
 # written last, so that it stands only for a whole run.
+level_build = $(if $(filter hop_estimator,$(1)),$(TOP_BUILD),build/$(1))
+
 ifeq ($(CHECK_STAGE),place)
+ifneq ($(TOP_BUILD),build/hop_estimator)
+$(error the placed stage has no ECO'd top, so CHECK_STAGE=place takes the default TOP_BUILD)
+endif
 check_netlist = $(CHECKS_DIR)/place/$(1).v
 check_spef    = $(CHECKS_DIR)/place/$(1).spef
 CHECK_CLOCKS  = ideal
 CHECK_VIEWS   = $(foreach level,correlator hop_estimator,$(call check_netlist,$(level)))
 else ifeq ($(CHECK_STAGE),final)
-check_netlist = build/$(1)/6_final.v
-check_spef    = build/$(1)/6_final.spef
+check_netlist = $(call level_build,$(1))/6_final.v
+check_spef    = $(call level_build,$(1))/6_final.spef
 CHECK_CLOCKS  = propagated
 CHECK_VIEWS   =
 else
@@ -89,18 +100,19 @@ flat-timing: $(CHECK_VIEWS)
 # -----------------------------------------------------------------------------
 scan-shift: $(CHECK_VIEWS)
 	@status=0; \
-	$(PYTHON) scripts/scan_shift_sim.py correlator --netlist $(call check_netlist,correlator) || status=1; \
+	$(PYTHON) scripts/scan_shift_sim.py correlator --netlist $(call check_netlist,correlator) \
+	  --work $(CHECKS_DIR)/scan_correlator || status=1; \
 	$(PYTHON) scripts/scan_shift_sim.py hop_estimator --netlist $(call check_netlist,hop_estimator) \
-	  --partition-netlist $(call check_netlist,correlator) || status=1; \
+	  --partition-netlist $(call check_netlist,correlator) --work $(CHECKS_DIR)/scan_hop_estimator || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
 # Reset in four states
 # -----------------------------------------------------------------------------
-# The RTL, then the netlists of the stage.
+# The RTL of TOP_DESIGN, then the netlists of the stage.
 reset-xsim: $(CHECK_VIEWS)
 	@status=0; \
-	$(PYTHON) scripts/reset_xsim.py || status=1; \
+	$(PYTHON) scripts/reset_xsim.py --design $(TOP_DESIGN) --work $(CHECKS_DIR)/reset_xsim || status=1; \
 	$(PYTHON) scripts/reset_xsim.py --netlist $(call check_netlist,hop_estimator) \
 	  --partition-netlist $(call check_netlist,correlator) --work $(CHECKS_DIR)/reset_xsim_$(CHECK_STAGE) || status=1; \
 	exit $$status
@@ -109,8 +121,11 @@ reset-xsim: $(CHECK_VIEWS)
 # Targets
 # -----------------------------------------------------------------------------
 # Reads the clock and boundary reports of flat-timing, which runs first.
+# An ECO'd top takes its correction latency from the bench of its own
+# sign-off run, which simulates the patched RTL.
 targets:
-	$(PYTHON) scripts/check_targets.py --stage $(CHECK_STAGE) --reports $(FLAT_TIMING_DIR)
+	$(PYTHON) scripts/check_targets.py --stage $(CHECK_STAGE) --reports $(FLAT_TIMING_DIR) \
+	  --top-build $(TOP_BUILD) --work $(CHECKS_DIR)/targets $(if $(filter-out hop_estimator,$(TOP_SIGNOFF)),--bench-run $(TOP_SIGNOFF))
 
 # -----------------------------------------------------------------------------
 # Antennas across the partition edge
@@ -121,7 +136,7 @@ targets:
 ANTENNA_REPORT  = $(CHECKS_DIR)/antenna/hop_estimator.lyrdb
 ANTENNA_THREADS ?= 2
 
-$(ANTENNA_REPORT): build/hop_estimator/6_final.gds scripts/antenna_strict.py
+$(ANTENNA_REPORT): $(TOP_BUILD)/6_final.gds scripts/antenna_strict.py
 	$(PYTHON) scripts/antenna_strict.py --run-only --gds $< --report $@ --threads $(ANTENNA_THREADS)
 
 antenna-strict: $(ANTENNA_REPORT)
@@ -131,7 +146,8 @@ antenna-strict: $(ANTENNA_REPORT)
 # the partition's abstract and the top's routed DEF
 partition-antennas:
 	@mkdir -p $(CHECKS_DIR)
-	$(OPENROAD_RUN) scripts/partition_antennas.tcl > $(CHECKS_DIR)/partition_antennas.log 2>&1; status=$$?; \
+	ANTENNA_DEF=$(TOP_BUILD)/6_final.def ANTENNA_OUT=$(CHECKS_DIR)/partition_antennas_$${PARTITION_DIODES:-keep}.rpt \
+	  $(OPENROAD_RUN) scripts/partition_antennas.tcl > $(CHECKS_DIR)/partition_antennas.log 2>&1; status=$$?; \
 	  tail -1 $(CHECKS_DIR)/partition_antennas.log; exit $$status
 
 # -----------------------------------------------------------------------------
@@ -142,7 +158,7 @@ partition-antennas:
 supply-sources:
 	@status=0; \
 	for level in hop_estimator correlator; do \
-	  $(PYTHON) scripts/supply_sources.py --level $$level --def build/hop_estimator/6_final.def \
+	  $(PYTHON) scripts/supply_sources.py --level $$level --def $(TOP_BUILD)/6_final.def \
 	    --check signoff/$${level}_sources.toml || status=1; \
 	done; \
 	exit $$status
@@ -152,12 +168,13 @@ supply-sources:
 # -----------------------------------------------------------------------------
 # Every resistor of the IR step's grids, both levels and both nets, against
 # the technology LEF's DCCURRENTDENSITY AVERAGE. {level} and {net} stand
-# in the paths, which can be set on the command line.
+# in the paths, which can be set on the command line. {level} is a sign-off
+# run name, and signoff/{level}.toml its configuration.
 DENSITY_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 DENSITY_CURRENTS ?= build/signoff/{level}/ir/{net}.current.csv
 DENSITY_LAYOUT   ?= build/signoff/{level}/layout/final.odb
 
 current-density:
-	$(PYTHON) scripts/current_density.py --tech-lef $(DENSITY_TECH_LEF) \
+	$(PYTHON) scripts/current_density.py --levels correlator $(TOP_SIGNOFF) --tech-lef $(DENSITY_TECH_LEF) \
 	  --currents '$(DENSITY_CURRENTS)' --layout '$(DENSITY_LAYOUT)' \
 	  --work $(CHECKS_DIR)/current_density --report $(CHECKS_DIR)/current_density/report.txt

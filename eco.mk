@@ -27,3 +27,25 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/stamps/src
 	$(PYTHON) scripts/eco_tree.py --out $(ECO_SRC) $(ECO_PATCHES)
 
 FORCE:
+
+# -----------------------------------------------------------------------------
+# The patched RTL, synthesized on its own
+# -----------------------------------------------------------------------------
+# Sign-off's equivalence check compares the ECO'd netlist with this one. The
+# layout is never built from it.
+.PHONY: eco-synth
+
+eco-synth: eco-src
+	$(MAKE) -f flow.mk LEVEL=hop_estimator BUILD_DIR=$(ECO_DIR)/synth DESIGN_JSON=$(ECO_SRC)/design.json synth
+
+# -----------------------------------------------------------------------------
+# The ECO on the routed top of release 1.1
+# -----------------------------------------------------------------------------
+.PHONY: eco eco-pictures
+
+eco: eco-synth
+	$(MAKE) -f flow.mk -f eco_flow.mk LEVEL=hop_estimator eco-layout eco-views
+
+# runs/pictures/eco_*.png are copies of these
+eco-pictures:
+	$(MAKE) -f flow.mk -f eco_flow.mk LEVEL=hop_estimator eco-pictures

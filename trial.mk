@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # trial.mk: the block's abstract joined and routed in a trial chip
 # -----------------------------------------------------------------------------
-TRIAL_LEF       ?= build/hop_estimator/views/hop_estimator.lef
+TRIAL_LEF       ?= $(TOP_BUILD)/views/hop_estimator.lef
 TRIAL_MACRO     ?= hop_estimator
 TRIAL_DIR       ?= build/chip_trial
 TRIAL_THREADS   ?= 3

@@ -16,6 +16,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 TOP = "hop_estimator"
 PARTITION = "correlator"
+BASE_TOP_BUILD = Path("build") / TOP
 
 # -----------------------------------------------------------------------------
 # Limits
@@ -36,6 +37,10 @@ HOLD_STEPS = {
     "final": {PARTITION: ("cts", "route", "eco"), TOP: ("cts", "route", "eco", "eco_hold")},
     "place": {PARTITION: (), TOP: ()},
 }
+
+# An ECO'd top holds the hold cells of the top that it started from, listed
+# in that build, and those of the ECO's own step, listed in its own build.
+ECO_HOLD_STEPS = ("eco_clipped",)
 
 INPUT_PINS = re.compile(r"^(broadcast_\w+|readout_enable|readout_bank|readout_address)(\[\d+\])?$")
 OUTPUT_PINS = re.compile(r"^(readout_valid|readout_data)(\[\d+\])?$")
@@ -226,15 +231,27 @@ def channels(target, dump):
     target.note = "channels " + ", ".join(f"{gap:.2f}" for gap in gaps)
 
 
-def read_hold_lists(level, stage):
+def hold_lists(level, stage, build):
+    """(step, path) of every hold list that a level's database stands on."""
+    base = BASE_TOP_BUILD if level == TOP else Path("build") / level
+    lists = [(step, base / "reports" / f"hold_cells_{step}.txt") for step in HOLD_STEPS[stage][level]]
+    if level == TOP and build != BASE_TOP_BUILD:
+        lists += [(step, build / "reports" / f"hold_cells_{step}.txt") for step in ECO_HOLD_STEPS]
+    return lists
+
+
+def read_hold_lists(level, stage, build):
     """Names of the cells that the hold steps of a level placed, by step."""
     placed = {}
-    for step in HOLD_STEPS[stage][level]:
-        path = ROOT / f"build/{level}/reports/hold_cells_{step}.txt"
+    for step, path in hold_lists(level, stage, build):
+        path = ROOT / path
         if not path.is_file():
             raise NotMeasured(f"not measured: no list of the {step} step's hold cells ({shown(path)})")
+        lines = path.read_text().splitlines()
+        if not lines or not lines[0].startswith("# "):
+            raise NotMeasured(f"not measured: {shown(path)} does not open with the step's reason")
         names = set()
-        for line in path.read_text().splitlines():
+        for line in lines:
             if line.startswith("#") or not line.strip():
                 continue
             fields = line.split()
@@ -245,12 +262,12 @@ def read_hold_lists(level, stage):
     return placed
 
 
-def hold_buffers(target, dump, level, stage):
+def hold_buffers(target, dump, level, stage, build):
     units, _, instances = dump
     cells = {name: width * height for name, _, kind, width, height, _ in instances
              if kind.startswith("CORE") and not kind.startswith(PHYSICAL_ONLY)}
     total = sum(cells.values())
-    placed = read_hold_lists(level, stage)
+    placed = read_hold_lists(level, stage, build)
     standing = set().union(*placed.values()) & set(cells) if placed else set()
     hold = sum(cells[name] for name in standing)
     value = 100.0 * hold / total
@@ -330,13 +347,14 @@ def lockstep(target, reports, stage):
 # -----------------------------------------------------------------------------
 # Correction latency
 # -----------------------------------------------------------------------------
-def correction_latency(target, bench_log):
+def correction_latency(target, bench_log, bench_run):
     if bench_log:
         log = need(bench_log)
     else:
-        logs = [Path(name) for name in glob.glob(str(ROOT / "build/signoff/*/bench/run.*workload*.log"))]
+        runs = f"build/signoff/{bench_run or '*'}"
+        logs = [Path(name) for name in glob.glob(str(ROOT / runs / "bench/run.*workload*.log"))]
         if not logs:
-            raise NotMeasured("not measured: no workload bench log under build/signoff")
+            raise NotMeasured(f"not measured: no workload bench log under {runs}")
         log = max(logs, key=lambda name: name.stat().st_mtime)
     text = log.read_text()
     figures = re.findall(r"^FIGURE correction_latency_cycles (\d+)$", text, re.M)
@@ -359,6 +377,9 @@ def main():
     parser.add_argument("--latency-budget", default=f"build/{PARTITION}/clock_latency_budget.txt",
                         help="partition clock-latency budget in ns, as the flow writes it")
     parser.add_argument("--bench-log", help="bench log with the correction-latency figure")
+    parser.add_argument("--bench-run", help="sign-off run whose workload bench gives the correction latency "
+                                           "(default the latest of any run)")
+    parser.add_argument("--top-build", default=str(BASE_TOP_BUILD), help="the top's build folder")
     parser.add_argument("--work", default="build/checks/targets", help="work folder")
     arguments = parser.parse_args()
 
@@ -366,12 +387,13 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     reports = Path(arguments.reports)
     database = "6_final.odb" if arguments.stage == "final" else "4_place.odb"
+    builds = {PARTITION: Path("build") / PARTITION, TOP: Path(arguments.top_build)}
     dumps = {}
 
     def level_dump(level):
         if level not in dumps:
             try:
-                dumps[level] = dump_database(f"build/{level}/{database}", work)
+                dumps[level] = dump_database(builds[level] / database, work)
             except NotMeasured as error:
                 dumps[level] = error
         if isinstance(dumps[level], NotMeasured):
@@ -390,16 +412,18 @@ def main():
         (Target("targets_channel_um", f"<= {CHANNEL_MAX_UM:.0f} um"),
          lambda target: channels(target, level_dump(TOP))),
         (Target(f"targets_hold_buffers_{PARTITION}_pct", f"< {HOLD_BUFFER_MAX_PCT:.0f} %"),
-         lambda target: hold_buffers(target, level_dump(PARTITION), PARTITION, arguments.stage)),
+         lambda target: hold_buffers(target, level_dump(PARTITION), PARTITION, arguments.stage,
+                                     builds[PARTITION])),
         (Target(f"targets_hold_buffers_{TOP}_pct", f"< {HOLD_BUFFER_MAX_PCT:.0f} %"),
-         lambda target: hold_buffers(target, level_dump(TOP), TOP, arguments.stage)),
+         lambda target: hold_buffers(target, level_dump(TOP), TOP, arguments.stage, builds[TOP])),
         (Target("targets_lockstep", "0 faults"),
          lambda target: lockstep(target, reports, arguments.stage)),
         (Target("targets_correction_latency_cycles", f"<= {CORRECTION_LATENCY_MAX} cycles"),
-         lambda target: correction_latency(target, arguments.bench_log)),
+         lambda target: correction_latency(target, arguments.bench_log, arguments.bench_run)),
     ]
 
-    print(f"check_targets: {arguments.stage} databases ({database}), flat reports under {reports}")
+    print(f"check_targets: {arguments.stage} databases ({database}) of {builds[PARTITION]} and {builds[TOP]}, "
+          f"flat reports under {reports}")
     failed = 0
     for target, measure in checks:
         try:

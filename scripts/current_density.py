@@ -343,7 +343,9 @@ def power_settings(path):
 
 
 def feed_points(config, net, layout):
-    power = power_settings(config) if config and Path(config).is_file() else {}
+    if config and not Path(config).is_file():
+        raise CheckError(f"no sign-off configuration {config}, so the feed points are unknown")
+    power = power_settings(config) if config else {}
     units = layout.units
     points = power.get("sources", {}).get(net)
     if points:

@@ -52,6 +52,23 @@ OPENROAD = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1"]
 
 CLASSES = ("broadcast", "readout_request", "readout_data", "scan", "reset")
 
+# Build folder and sign-off run of each level. main() sets the top's from
+# the command line, since release 1.2 hands off the ECO'd top.
+BASE_TOP_BUILD = Path("build") / TOP
+BUILDS = {PARTITION: Path("build") / PARTITION, TOP: BASE_TOP_BUILD}
+SIGNOFF_RUNS = {PARTITION: PARTITION, TOP: TOP}
+
+
+def signoff_folder(level):
+    return ROOT / "build" / "signoff" / SIGNOFF_RUNS[level]
+
+
+def written_by(level, stage, path, named=True):
+    """The manifest's source of a build file. An ECO'd top's files always name their folder."""
+    if level == TOP and BUILDS[TOP] != BASE_TOP_BUILD:
+        return f"ECO build of the top (eco.mk), {path}"
+    return f"{stage}, {path}" if named else stage
+
 
 class HandoffError(Exception):
     pass
@@ -92,7 +109,7 @@ def figure(value):
 # Inputs
 # -----------------------------------------------------------------------------
 def level_inputs(level):
-    build = Path("build") / level
+    build = BUILDS[level]
     files = {
         "odb": build / "6_final.odb",
         "gds": build / "6_final.gds",
@@ -126,9 +143,14 @@ def check_inputs(levels):
             raise HandoffError(f"{', '.join(stale)} older than {files['odb']}; the {level} build is not finished")
 
     # Partition views under the top
+    # An ECO'd top without stamps of its own is held to those of the top that
+    # the ECO started from, since the ECO leaves the partition views alone.
     if TOP in levels:
+        stamps = ROOT / BUILDS[TOP] / "stamps"
+        if not (stamps / "final").is_file() and BUILDS[TOP] != BASE_TOP_BUILD:
+            stamps = ROOT / BASE_TOP_BUILD / "stamps"
         for stage in ("final", "gds"):
-            stamp = ROOT / "build" / TOP / "stamps" / stage
+            stamp = stamps / stage
             if not stamp.is_file():
                 raise HandoffError(f"missing {shown(stamp)}, so the partition views under the top are unknown")
             for line in stamp.read_text().splitlines():
@@ -141,16 +163,20 @@ def check_inputs(levels):
 
 def signoff_run(level):
     """The sign-off verdict, per-corner parasitics and report of a run on this database, if one exists."""
-    report = ROOT / "build" / "signoff" / level / "report.json"
+    report = signoff_folder(level) / "report.json"
     if not report.is_file():
         return None, {}, None
     try:
         run = json.loads(report.read_text())
     except ValueError:
         return None, {}, None
-    odb = f"build/{level}/6_final.odb"
+    odb = f"{BUILDS[level]}/6_final.odb"
     if run.get("inputs", {}).get(odb) != sha256(ROOT / odb):
         return None, {}, None
+    if level == TOP:
+        for name, digest in run["inputs"].items():
+            if name.startswith(f"build/{PARTITION}/") and sha256(ROOT / name) != digest:
+                raise HandoffError(f"{name} has changed since {shown(report.parent)} signed off the top")
     parasitics = {}
     for corner, name in SIGNOFF_CORNERS.items():
         path = report.parent / "parasitics" / f"{name}.spef"
@@ -194,7 +220,7 @@ SESSION_SETTINGS = ("sta::set_analysis_type_cmd on_chip_variation", "sta::set_re
 
 def signoff_session(level, mode, corner, report):
     """One sign-off timing session's constraints, checked to be whole, and the units they are written in."""
-    folder = ROOT / "build" / "signoff" / level / "timing" / mode / SIGNOFF_CORNERS[corner]
+    folder = signoff_folder(level) / "timing" / mode / SIGNOFF_CORNERS[corner]
     files = {name: folder / name for name in ("effective.sdc", "sta.tcl", "sta.tsv")}
     missing = [name for name, path in files.items() if not path.is_file()]
     if missing:
@@ -268,7 +294,7 @@ def scaled_spef(source, target, scale):
 
 
 def write_spefs(level, folder, parasitics, manifest):
-    source = ROOT / "build" / level / "6_final.spef"
+    source = ROOT / BUILDS[level] / "6_final.spef"
     for corner in CORNERS:
         target = folder / f"{level}_{corner}.spef"
         if corner in parasitics:
@@ -279,8 +305,8 @@ def write_spefs(level, folder, parasitics, manifest):
             manifest.append((target.name, f"signoff run on this database, {shown(parasitics[corner])}"))
         else:
             scaled_spef(source, target, CAPACITANCE_SCALE[corner])
-            manifest.append((target.name, f"final stage (flow/final.tcl), build/{level}/6_final.spef with its "
-                                          f"capacitance scaled {CAPACITANCE_SCALE[corner]} by handoff.py"))
+            manifest.append((target.name, f"{written_by(level, 'final stage (flow/final.tcl)', source.relative_to(ROOT))} "
+                                          f"with its capacitance scaled {CAPACITANCE_SCALE[corner]} by handoff.py"))
 
 
 SDC_PREAMBLE = ("set_units", "set_operating_conditions")
@@ -310,7 +336,7 @@ def sdc_header(level, mode, corner, session):
 # session's own records, then rewritten in library units.
 def write_sdcs(level, folder, work, report, manifest, view_libs):
     if report is None:
-        raise HandoffError(f"no sign-off run of build/{level}/6_final.odb was found, and the hand-off SDC files "
+        raise HandoffError(f"no sign-off run of {BUILDS[level]}/6_final.odb was found, and the hand-off SDC files "
                            "are the constraints of its timing sessions")
     for mode in MODES:
         for corner in CORNERS:
@@ -349,6 +375,8 @@ def pin_notes(level, lib, netlist, test_view=False):
     for pin in ("scan_en", "test_mode") + (("out_status[7]",) if level == TOP else ()):
         if pin not in pins:
             raise HandoffError(f"{shown(lib)} has no pin {pin}")
+    if level == TOP:
+        check_status_bit(lib, netlist, arcs)
     if timed("test_mode"):
         raise HandoffError(f"{shown(lib)} gives test_mode timing arcs, and it is a static pin")
 
@@ -372,16 +400,71 @@ def pin_notes(level, lib, netlist, test_view=False):
                      f"scan_en no arc. scan_en is static in functional operation, and its setup and hold against "
                      f"clk are given by the test view, {level}_test_CORNER.lib.")
 
-    if level == TOP:
-        if timed("out_status[7]"):
-            raise HandoffError(f"{shown(lib)} gives the reserved out_status[7] a timing arc")
-        text = Path(netlist).read_text()
-        net = re.search(r"^\s*assign out_status\[7\] = (\S+?)\s*;", text, re.M)
-        if not net or not re.search(r"sg13g2_tielo \S+ \(\.L_LO\(" + re.escape(net.group(1)) + r"\)\);", text):
-            raise HandoffError(f"{shown(netlist)} does not tie out_status[7] low")
+    if level == TOP and status_bit_driver(netlist) == "tie":
         notes.append("out_status[7] is a reserved bit of out_status, tied low, so the view gives it no arc "
                      "(interface specification, section 5.3).")
     return notes
+
+
+# -----------------------------------------------------------------------------
+# out_status[7]
+# -----------------------------------------------------------------------------
+# Up to release 1.1 a tie cell holds out_status[7] low. The ECO of release
+# 1.2 drives it from the clipped register through a port buffer of
+# out_status[3]'s master. What the netlist holds decides which arcs the
+# views must give the bit.
+NETLIST_CELL = re.compile(r"^\s*(sg13g2_\w+)\s+(\S+)\s*\(([^;]*)\);", re.M)
+STATUS_BIT_DRIVERS = {}
+
+
+def status_bit_driver(netlist):
+    """How the top's netlist drives out_status[7]: "tie" (low) or "buffer"."""
+    netlist = Path(netlist)
+    if netlist in STATUS_BIT_DRIVERS:
+        return STATUS_BIT_DRIVERS[netlist]
+    text = netlist.read_text()
+    assigned = re.findall(r"^\s*assign out_status\[7\] = (\S+?)\s*;", text, re.M)
+    if len(assigned) > 1:
+        raise HandoffError(f"{shown(netlist)} assigns out_status[7] {len(assigned)} times")
+    nets = {"out_status[7]", *assigned}
+
+    drivers, port_buffer = [], None
+    for master, name, connections in NETLIST_CELL.findall(text):
+        for pin, net in re.findall(r"\.(\w+)\(\s*(\S+?)\s*\)", connections):
+            if pin in ("X", "L_LO", "L_HI") and net in nets:
+                drivers.append((master, name, pin))
+            if pin == "X" and net == "out_status[3]":
+                port_buffer = master
+    if port_buffer is None:
+        raise HandoffError(f"{shown(netlist)} holds no port buffer on out_status[3]")
+    if len(drivers) != 1:
+        raise HandoffError(f"{shown(netlist)} drives out_status[7] from {len(drivers)} cells "
+                           f"({', '.join(name for _, name, _ in drivers) or 'none'})")
+    master, name, pin = drivers[0]
+    if master == "sg13g2_tielo" and pin == "L_LO":
+        driver = "tie"
+    elif master == port_buffer and pin == "X":
+        driver = "buffer"
+    else:
+        raise HandoffError(f"{shown(netlist)} drives out_status[7] from {name} ({master}), neither a tie cell "
+                           f"nor a port buffer of out_status[3]'s master {port_buffer}")
+    STATUS_BIT_DRIVERS[netlist] = driver
+    return driver
+
+
+def check_status_bit(lib, netlist, arcs=None):
+    """The view must time out_status[7] exactly when the netlist drives it."""
+    arcs = read_liberty_arcs(lib)[0] if arcs is None else arcs
+    timed = lambda pin: {(related, kind) for owner, related, kind in arcs if owner == pin}
+    driver = status_bit_driver(netlist)
+    if driver == "tie" and timed("out_status[7]"):
+        raise HandoffError(f"{shown(lib)} times out_status[7] by {sorted(timed('out_status[7]'))}, and "
+                           f"{shown(netlist)} ties it low")
+    if driver == "buffer" and timed("out_status[7]") != timed("out_status[6]"):
+        raise HandoffError(f"{shown(lib)} times out_status[7] by {sorted(timed('out_status[7]'))} and "
+                           f"out_status[6] by {sorted(timed('out_status[6]'))}, and {shown(netlist)} drives "
+                           "out_status[7] through a port buffer")
+    return driver
 
 
 def comment_lines(paragraphs):
@@ -727,11 +810,12 @@ def write_top(folder, work, verdict, parasitics, report):
 
     # Layout, abstract and pins
     shutil.copyfile(files["gds"], folder / f"{TOP}.gds")
-    manifest.append((f"{TOP}.gds", "gds stage (flow/gds.py), build/hop_estimator/6_final.gds"))
+    manifest.append((f"{TOP}.gds", written_by(TOP, "gds stage (flow/gds.py)", files["gds"].relative_to(ROOT))))
 
     shutil.copyfile(files["lef"], folder / f"{TOP}.lef")
     check_lef_reads([folder / f"{TOP}.lef"], work, TOP)
-    manifest.append((f"{TOP}.lef", "abstract stage (flow/abstract.tcl, flow/lef_antenna.py)"))
+    manifest.append((f"{TOP}.lef", written_by(TOP, "abstract stage (flow/abstract.tcl, flow/lef_antenna.py)",
+                                              files["lef"].relative_to(ROOT), named=False)))
     supply_rows, counts = write_pins_table(folder / "pins.txt", files["lef"], size, pins)
     manifest.append(("pins.txt", "handoff.py, from hop_estimator.lef"))
 
@@ -741,25 +825,28 @@ def write_top(folder, work, verdict, parasitics, report):
         header = "\n".join(["/*", f" * {TOP} hand-off timing view, {SIGNOFF_CORNERS[corner]}", " *",
                             *comment_lines(notes)[:-1], " */"]) + "\n"
         (folder / f"{TOP}_{corner}.lib").write_text(header + files[f"lib_{corner}"].read_text())
-        manifest.append((f"{TOP}_{corner}.lib", f"abstract stage (flow/abstract.tcl, {corner} session), pin notes "
-                                                "added by handoff.py"))
+        source = written_by(TOP, f"abstract stage (flow/abstract.tcl, {corner} session)",
+                            files[f"lib_{corner}"].relative_to(ROOT), named=False)
+        manifest.append((f"{TOP}_{corner}.lib", f"{source}, pin notes added by handoff.py"))
         notes = pin_notes(TOP, files[f"test_lib_{corner}"], files["netlist"], test_view=True)
         header = "\n".join(["/*", f" * {TOP} hand-off test view, {SIGNOFF_CORNERS[corner]}", " *",
                             *comment_lines(notes)[:-1], " */"]) + "\n"
         (folder / f"{TOP}_test_{corner}.lib").write_text(header + files[f"test_lib_{corner}"].read_text())
-        manifest.append((f"{TOP}_test_{corner}.lib", f"abstract stage (flow/abstract.tcl, {corner} test session), "
-                                                     "pin notes added by handoff.py"))
+        source = written_by(TOP, f"abstract stage (flow/abstract.tcl, {corner} test session)",
+                            files[f"test_lib_{corner}"].relative_to(ROOT), named=False)
+        manifest.append((f"{TOP}_test_{corner}.lib", f"{source}, pin notes added by handoff.py"))
 
     # Netlist, parasitics and constraints
     shutil.copyfile(files["netlist"], folder / f"{TOP}.v")
-    manifest.append((f"{TOP}.v", "final stage (flow/final.tcl), build/hop_estimator/6_final.v"))
+    manifest.append((f"{TOP}.v", written_by(TOP, "final stage (flow/final.tcl)", files["netlist"].relative_to(ROOT))))
     write_spefs(TOP, folder, parasitics, manifest)
     write_sdcs(TOP, folder, work, report, manifest,
                lambda corner: [folder.parent / PARTITION / f"{PARTITION}_{corner}.lib"])
 
     supplies = ", ".join(f"{row[0]} on {row[2]}" for row in sorted(supply_rows))
+    run_name = "" if BUILDS[TOP] == BASE_TOP_BUILD else f" ({signoff_folder(TOP).relative_to(ROOT)})"
     notes = [
-        f"Sign-off of this database: {verdict or 'no sign-off run of this 6_final.odb was found'}.",
+        f"Sign-off of this database{run_name}: {verdict or 'no sign-off run of this 6_final.odb was found'}.",
         f"LEF: supply pins {supplies}; signal pins " + ", ".join(f"{edge} {count}" for edge, count in counts.items())
         + f"; {antenna}.",
         SDC_NOTE,
@@ -791,10 +878,10 @@ def write_manifest(folder, level, manifest, notes):
 # Timing sessions
 # -----------------------------------------------------------------------------
 def flat_timing_session(mode, corner, work):
-    nominal = {level: f"build/{level}/6_final.spef" for level in LEVELS}
+    nominal = {level: f"{BUILDS[level]}/6_final.spef" for level in LEVELS}
     environment = {
         "FLAT_MODE": mode, "FLAT_CORNER": corner, "FLAT_STAGE": "final", "FLAT_CLOCKS": "propagated",
-        "FLAT_TOP_NETLIST": f"build/{TOP}/6_final.v", "FLAT_PARTITION_NETLIST": f"build/{PARTITION}/6_final.v",
+        "FLAT_TOP_NETLIST": f"{BUILDS[TOP]}/6_final.v", "FLAT_PARTITION_NETLIST": f"{BUILDS[PARTITION]}/6_final.v",
         "FLAT_TOP_SPEF": nominal[TOP], "FLAT_PARTITION_SPEF": nominal[PARTITION], "FLAT_OUT": str(work / "flat"),
     }
     log = work / "flat" / f"{mode}_{corner}.log"
@@ -804,7 +891,7 @@ def flat_timing_session(mode, corner, work):
 def handoff_session(view, corner, out, work):
     environment = {
         "HANDOFF_VIEW": view, "HANDOFF_CORNER": corner,
-        "HANDOFF_TOP_NETLIST": f"build/{TOP}/6_final.v", "HANDOFF_PARTITION_NETLIST": f"build/{PARTITION}/6_final.v",
+        "HANDOFF_TOP_NETLIST": f"{BUILDS[TOP]}/6_final.v", "HANDOFF_PARTITION_NETLIST": f"{BUILDS[PARTITION]}/6_final.v",
         "HANDOFF_TOP_SPEF": str(out / TOP / f"{TOP}_{corner}.spef"),
         "HANDOFF_PARTITION_SPEF": str(out / PARTITION / f"{PARTITION}_{corner}.spef"),
         "HANDOFF_PARTITION_LIB": str(out / PARTITION / f"{PARTITION}_{corner}.lib"),
@@ -860,7 +947,7 @@ def sdc_check_results(sessions, reports, out, work):
             plain[fields[0]] = float(fields[1])
         # Every endpoint against the sign-off session's own list
         signed_ends = {}
-        tsv = ROOT / "build" / "signoff" / level / "timing" / mode / SIGNOFF_CORNERS[corner] / "sta.tsv"
+        tsv = signoff_folder(level) / "timing" / mode / SIGNOFF_CORNERS[corner] / "sta.tsv"
         for line in tsv.read_text().splitlines():
             fields = line.split("\t")
             if fields[0] == "slack":
@@ -1267,7 +1354,8 @@ def write_handoff(arguments, levels, out, work):
     runs = {level: signoff_run(level) for level in levels}
     for level, (verdict, parasitics, _) in runs.items():
         source = f"sign-off parasitics for {', '.join(parasitics)}" if parasitics else "the flow's extraction, scaled"
-        print(f"handoff: {level}: sign-off {verdict or 'not run on this database'}, SPEF from {source}")
+        print(f"handoff: {level} from {BUILDS[level]}: sign-off {verdict or 'not run on this database'} "
+              f"({signoff_folder(level).relative_to(ROOT)}), SPEF from {source}")
 
     # Flat timing of the flow's own files, first
     pool = concurrent.futures.ThreadPoolExecutor(max_workers=arguments.threads)
@@ -1367,13 +1455,19 @@ def write_handoff(arguments, levels, out, work):
     # A separate process, since model_accuracy.py imports this module.
     log = work / "model_accuracy.log"
     status = run([sys.executable, "scripts/model_accuracy.py", "--out", str(out), "--work", str(work),
-                  "--threads", str(min(arguments.threads, 3))], log)
+                  "--top-build", str(BUILDS[TOP]), "--threads", str(min(arguments.threads, 3))], log)
     if status != 0:
         failure = [line for line in log.read_text().splitlines() if line.startswith("MODEL ACCURACY FAIL")]
         raise HandoffError(f"model accuracy failed ({failure[0] if failure else status}); see {shown(log)}")
     summary += [line for line in log.read_text().splitlines() if line.startswith("top model vs netlist")]
-    manifest = [(name, f"scripts/model_accuracy.py, merged from scripts/model_slews.tcl models, pin notes by "
-                       "handoff.py") if re.fullmatch(rf"{TOP}_(slow|typ|fast)\.lib", name) else (name, stage)
+    driver = None
+    for corner in CORNERS:
+        driver = check_status_bit(out / TOP / f"{TOP}_{corner}.lib", ROOT / BUILDS[TOP] / "6_final.v")
+    summary.append("out_status[7] " + ("tied low, without an arc" if driver == "tie" else
+                                       "driven by a port buffer, timed from clk like out_status[6]") + " in every view")
+    database = "" if BUILDS[TOP] == BASE_TOP_BUILD else f" of {BUILDS[TOP]}/6_final.odb"
+    manifest = [(name, f"scripts/model_accuracy.py, merged from scripts/model_slews.tcl models{database}, pin notes "
+                       "by handoff.py") if re.fullmatch(rf"{TOP}_(slow|typ|fast)\.lib", name) else (name, stage)
                 for name, stage in manifest]
     write_manifest(out / TOP, TOP, manifest, notes)
 
@@ -1401,7 +1495,7 @@ def check_sdcs(arguments):
     for level in levels:
         reports[level] = signoff_run(level)[2]
         if reports[level] is None:
-            raise HandoffError(f"no sign-off run of build/{level}/6_final.odb was found")
+            raise HandoffError(f"no sign-off run of {BUILDS[level]}/6_final.odb was found")
 
     gate = threading.BoundedSemaphore(SDC_CHECK_SESSIONS)
     with concurrent.futures.ThreadPoolExecutor(max_workers=min(arguments.threads, SDC_CHECK_SESSIONS)) as pool:
@@ -1418,11 +1512,17 @@ def main():
     parser.add_argument("--out", default="build/handoff", help="hand-off folder")
     parser.add_argument("--work", default="build/handoff_work", help="work folder, emptied first")
     parser.add_argument("--threads", type=int, default=6, help="timing sessions run side by side")
+    parser.add_argument("--top-build", default=str(BASE_TOP_BUILD), help="the top's build folder")
+    parser.add_argument("--top-signoff", default=TOP, help="the top's sign-off run, under build/signoff")
     parser.add_argument("--partition-only", action="store_true",
                         help="hand off the partition alone, while the top is still being built")
     parser.add_argument("--sdc-check-only", action="store_true",
                         help="time the SDC files of a written hand-off in plain OpenSTA, and nothing else")
     arguments = parser.parse_args()
+    BUILDS[TOP] = Path(arguments.top_build)
+    SIGNOFF_RUNS[TOP] = arguments.top_signoff
+    if BUILDS[TOP].is_absolute():
+        sys.exit("handoff: --top-build must be relative to the project's root")
 
     started = time.monotonic()
     try:

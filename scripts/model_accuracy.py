@@ -14,7 +14,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from handoff import HandoffError, CORNERS, SIGNOFF_CORNERS, scaled_spef, shown, table, figure  # noqa: E402
+from handoff import HandoffError, BUILDS, CORNERS, SIGNOFF_CORNERS, scaled_spef, shown, table, figure  # noqa: E402
 
 TOP = "hop_estimator"
 PARTITION = "correlator"
@@ -71,7 +71,7 @@ def slew_session(corner, work):
     views = ROOT / "build" / PARTITION / "views"
     spef = work / f"{TOP}.spef"
     environment = {
-        "DESIGN": TOP, "RESULTS_DIR": f"build/{TOP}", "REPORTS_DIR": str(work), "LEVEL_SETTINGS": f"flow/{TOP}.tcl",
+        "DESIGN": TOP, "RESULTS_DIR": str(BUILDS[TOP]), "REPORTS_DIR": str(work), "LEVEL_SETTINGS": f"flow/{TOP}.tcl",
         "THREADS": "1", "SDC": f"constraints/{TOP}_func.sdc", "CORNER": corner,
         "MACRO_LEFS": f"{sram}/lef/{SRAM}.lef {views}/{PARTITION}.lef",
         "MODEL_SPEF": str(spef), "MODEL_OUT": str(work), "MODEL_SLEWS": " ".join(SLEWS),
@@ -209,7 +209,7 @@ def write_wrapper(netlist, path):
 def accuracy_session(view, corner, out, work, reference=None):
     environment = {
         "ACCURACY_VIEW": view, "ACCURACY_CORNER": corner, "ACCURACY_OUT": str(work / f"{view}_{corner}.txt"),
-        "ACCURACY_SDC": f"constraints/{TOP}_func.sdc", "ACCURACY_NETLIST": f"build/{TOP}/6_final.v",
+        "ACCURACY_SDC": f"constraints/{TOP}_func.sdc", "ACCURACY_NETLIST": f"{BUILDS[TOP]}/6_final.v",
         "ACCURACY_SPEF": str(out / TOP / f"{TOP}_{corner}.spef"),
         "ACCURACY_PARTITION_LIB": str(out / PARTITION / f"{PARTITION}_{corner}.lib"),
         "ACCURACY_TOP_LIB": str(out / TOP / f"{TOP}_{corner}.lib"), "ACCURACY_WRAPPER": str(work / "wrapper.v"),
@@ -301,8 +301,8 @@ def write_top_liberty(out, work, manifest, threads=3):
     """Replaces the top's hand-off Liberty views and writes timing/top_model_vs_netlist.rpt."""
     work = work / "model_accuracy"
     work.mkdir(parents=True, exist_ok=True)
-    scaled_spef(ROOT / "build" / TOP / "6_final.spef", work / f"{TOP}.spef", "1")
-    write_wrapper(ROOT / "build" / TOP / "6_final.v", work / "wrapper.v")
+    scaled_spef(ROOT / BUILDS[TOP] / "6_final.spef", work / f"{TOP}.spef", "1")
+    write_wrapper(ROOT / BUILDS[TOP] / "6_final.v", work / "wrapper.v")
     pool = concurrent.futures.ThreadPoolExecutor(max_workers=min(threads, 3))
 
     # Models at each transition, and netlist sessions
@@ -359,7 +359,9 @@ def main():
     parser.add_argument("--out", default="build/handoff", help="hand-off folder, written by make handoff")
     parser.add_argument("--work", default="build/handoff_work", help="work folder")
     parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--top-build", default=str(BUILDS[TOP]), help="the top's build folder")
     arguments = parser.parse_args()
+    BUILDS[TOP] = Path(arguments.top_build)
     out, work = ROOT / arguments.out, ROOT / arguments.work
     manifest = [(f"{TOP}_{corner}.lib", "") for corner in CORNERS]
     try:

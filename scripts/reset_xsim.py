@@ -61,8 +61,10 @@ def sram_models(names):
 # Icarus reads neither the RTL's whole-array assignments nor its packages, so
 # Yosys elaborates the RTL into plain Verilog first. Only process and
 # bit-wise mux mapping run: no optimization that could remove an X.
-def elaborate_rtl(work):
-    design = json.loads((ROOT / "design.json").read_text())
+def elaborate_rtl(work, design_file):
+    if not (ROOT / design_file).is_file():
+        fail(f"missing {design_file}")
+    design = json.loads((ROOT / design_file).read_text())
     files = [str(ROOT / name) for name in design["files"]]
     srams = [name for name in design["macros"] if name.startswith("RM_IHPSG13")]
     libraries = [str(STDCELL_LIB)] + [str(SRAM_DIR / "lib" / f"{name}_typ_1p20V_25C.lib") for name in srams]
@@ -172,6 +174,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--netlist", help="top netlist in place of the RTL")
     parser.add_argument("--partition-netlist", help="partition netlist that the top netlist instantiates")
+    parser.add_argument("--design", default="design.json",
+                        help="design file whose RTL is simulated, with paths from the project's root")
     parser.add_argument("--work", default="build/checks/reset_xsim", help="work folder")
     parser.add_argument("--selftest", action="store_true",
                         help="withhold the reset, a bad input that must fail")
@@ -184,8 +188,8 @@ def main():
         sources, srams = netlist_sources(arguments.netlist, arguments.partition_netlist)
         view = "netlist " + arguments.netlist
     else:
-        sources, srams = elaborate_rtl(work)
-        view = "RTL"
+        sources, srams = elaborate_rtl(work, arguments.design)
+        view = "RTL" if arguments.design == "design.json" else f"RTL of {arguments.design}"
     print(f"reset_xsim: hop_estimator {view}{', reset withheld' if arguments.selftest else ''}")
 
     passed = judge(simulate(work, sources, srams, arguments.selftest))

@@ -89,3 +89,23 @@ start  = "build/hop_estimator/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["hop_estimator"]
 reason = "the tie cell (instance hop_estimator, sg13g2_tielo) drove the reserved out_status[7] low; the new output register and its port buffer drive the port"
+
+# Planned counts (specification, section 11): 49 cells added, with room for
+# four antenna diodes that repair may add on the rerouted nets; the tie cell
+# removed; no cell moved. The ECO script routes 103 nets again, and the
+# bound leaves room for neighbours that the detailed router moves.
+[[goal]]
+figure = "cells_added"
+max = 53
+
+[[goal]]
+figure = "cells_removed"
+max = 1
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 150
