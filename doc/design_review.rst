@@ -117,3 +117,35 @@ unchanged.
    H7    low       The kit's extra DRC rules were never run to the end   One run of the extra rules on the 1.1 top GDS with   run 25
                    on the top's GDS.                                     doubled time-outs, recorded in the run table.
    ====  ========  ====================================================  ===================================================  ==========================================
+
+4. Findings on the release 1.2 ECO
+==================================
+
+The plan of the clip flag ECO (specification, section 11) was reviewed once,
+against the released design's documents, RTL and scripts. The five findings
+are listed below in the same form. Release 1.2 carries the fixes.
+
+.. table:: ECO findings
+
+   ====  ========  ====================================================  ===================================================  ==========================================
+   id    severity  failing case                                          fix                                                  covered by
+   ====  ========  ====================================================  ===================================================  ==========================================
+   E1    high      A clip in sample 255 of a dwell's last hop is         The sample buffer stores the clipped register ORed   bench run gap_after_dwell (a clip in the
+                   reported in no word: in that cycle the input link     with the completing word's own compare.              completing word and in the next word,
+                   clears its window flags while the sample buffer                                                            with the next word at once and after a
+                   stores them as they stood before the word.                                                                 wait), seen to fail with the OR removed
+   E2    high      The hand-off refuses a top whose Liberty times        make handoff writes the ECO'd top's views, reads     make handoff in the release build, seen
+                   out_status[7] or whose netlist does not tie it, and   from the netlist whether out_status[7] is tied or    to fail on a view with the arc and a tied
+                   reads only the base top's database.                   driven by a port buffer, and then expects no arc or  netlist, and on a view without it and a
+                                                                         out_status[6]'s clk arcs. The reserved-bit           buffered netlist; the arc is listed in
+                                                                         statements are dropped.                              the integration notes
+   E3    medium    The new output register would drive out_status[7]     A port buffer of out_status[3]'s master              sign-off electrical and port-budget
+                   directly, where sign-off wants a buffer at every      (sg13g2_buf_1) beside the pin, counted among the     items on the ECO'd top
+                   switching port.                                       cells added.
+   E4    medium    Most leaves of the output link's gated clocks hold    Each new flop takes the nearest leaf of its          sign-off electrical items, and the skew,
+                   eight sinks, so a flop on its counterpart's leaf      counterpart's clock group with fewer than seven      insertion and hold-cell targets of make
+                   breaks the kit's fanout limit on the clock net.       loads, leaving room for an antenna diode.            checks-clipped on the ECO'd top
+   E5    low       With out_ready low over two dwell ends, a clip in     On an overrun the new word's clipped bit is ORed     bench run backpressure (two dwell ends
+                   the first dwell is lost when the second's word        with the replaced word's, and the interface says     with out_ready low, a clip only in the
+                   replaces it.                                          that clipped then covers both windows.               first), seen to fail with the OR removed
+   ====  ========  ====================================================  ===================================================  ==========================================

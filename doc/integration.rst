@@ -16,7 +16,10 @@ and ten SRAMs. The ports and word formats are given in the interface
 specification. Figures below come from run 20, the clean build recorded in the
 run table, unless another run is named. Release 1.1 (runs 24 and 26) changed
 the supply straps, the views and the constraint files, and left the logic and
-its timing as they were.
+its timing as they were. Release 1.2 (runs 27 and 28) adds the clip flag on
+out_status[7] by an ECO on the routed top of release 1.1 (specification,
+section 11). The outline, pins, supply straps and partition are unchanged, and
+the top's views are written from the ECO'd top.
 
 2. Placement at the chip level
 ==============================
@@ -248,11 +251,14 @@ in_ready rises. In test_mode each synchronizer passes rst_n straight through.
 8. Test
 =======
 
-The block has twelve scan chains of 990 flops. Each chain runs from its
-scan_in pin through one partition chain of 734 flops, a lockup latch
-(sg13g2_dllrq_1) clocked from that partition's clock branch, and a segment of
-256 of the top's own flops to its scan_out pin. Scan shift runs at 20 MHz with
-scan_en and test_mode high, and one load takes 990 shift cycles. Clock gates
+The block has twelve scan chains. Each chain runs from its scan_in pin
+through one partition chain of 734 flops, a lockup latch (sg13g2_dllrq_1)
+clocked from that partition's clock branch, and a segment of the top's own
+flops to its scan_out pin. In release 1.2 the segments hold 256 flops, except
+chain 1 with 260 and chains 2, 7 and 10 with 257, since the ECO's seven flops
+sit in their counterparts' chains, so the chains hold 990 to 994 flops. Scan
+shift runs at 20 MHz with scan_en and test_mode high, and one load takes 994
+shift cycles. Clock gates
 are opened by scan_en. The chains were shifted through the final netlists by
 the project's own simulation (make checks).
 
@@ -298,10 +304,29 @@ The functional views are written with scan_en and test_mode held at 0 and
 give neither an arc. The test views are written from the shift constraints
 with test_mode held at 1 and scan_en free, so they give scan_en its setup and
 hold against clk, and they time scan shift. test_mode is a static pin in both,
-with no arc, and must not switch while clk runs. out_status[7] is a reserved
-bit of out_status, tied low, and has no arc. The head comment of each Liberty
-file states this for its own pins, and make handoff fails if a view does not
-agree with its comment.
+with no arc, and must not switch while clk runs. The head comment of each
+Liberty file states this for its own pins, and make handoff fails if a view
+does not agree with its comment. From release 1.2, out_status[7] (clipped) is
+driven by a register and a port buffer like out_status[6:0], and the top's
+views time it from clk with the same arcs as out_status[6]. make handoff reads
+from the netlist whether the bit is tied or buffered and fails unless the
+views agree. The clock-to-output arc of out_status[7] in the functional views
+is given below at a load of 23.4 fF (run 27).
+
+.. table:: out_status[7] from clk
+
+   ======  ===========  ===========  =====================
+   corner  rise (ns)    fall (ns)    out_status[6], rise
+   ======  ===========  ===========  =====================
+   slow    4.041        4.016        4.643
+   typ     2.555        2.535        2.928
+   fast    1.733        1.694        1.980
+   ======  ===========  ===========  =====================
+
+out_status[7] leaves its register through the port buffer alone, while
+out_status[6] passes a hold delay cell that release 1.1's hold repair placed,
+so bit 7 arrives about 0.6 ns earlier at the slow corner. Sign-off times both
+against the east link's port budget, and both meet it.
 
 build/handoff/timing holds the flat timing of both levels in each mode and
 corner, every boundary path against its partition port budget, the clock

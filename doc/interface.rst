@@ -187,12 +187,22 @@ One correction word leaves for every dwell.
    4      config_error  a configuration write was ignored in this dwell's window
    5      saturated     the peak accumulator is 2^32 - 1
    6      edge          the dwell was detected and its peak lacks a neighbour
-   7      reserved      zero
+   7      clipped       from release 1.2: a sample word accepted in this dwell's
+                        window had its I or Q byte at -128 or +127 (zero before
+                        release 1.2)
    =====  ============  =============================================================
 
-Bits 1 to 6 are zero in a reply. The window of a dwell runs from the completion
+Bits 1 to 7 are zero in a reply. The window of a dwell runs from the completion
 of the previous dwell's last hop (or reset) to the completion of its own last
-hop, in input word order.
+hop, in input word order. The word that completes the last hop lies in the
+window.
+
+clipped counts every accepted sample word, whether its hop was kept or dropped,
+and whether or not a hop start had opened a hop. A reset clears it, so a clip
+before the reset is reported in no word. When a correction word replaces one
+that was never presented (overrun), its clipped bit is the OR of both words'
+bits, so after an overrun clipped covers both windows. The other flags are
+those of the newer dwell alone.
 
 6. Partition ports
 ==================

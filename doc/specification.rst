@@ -724,3 +724,134 @@ outline (780 x 1,350 um) is fixed with it. The top's outline was first fixed at
 the east cluster did not fit (run 10), as section 6 derives. A later RTL change
 needs a reason from a report, a review or a failing test, and is recorded in
 runs/.
+
+11. Release 1.2: clip flag ECO
+==============================
+
+Release 1.2 turns out_status[7], reserved and zero until release 1.1, into
+``clipped``: the NCO and the chip's gain control learn from it that the
+channelizer's output clipped during a dwell. The bit's meaning is given in the
+interface specification (status bits). The change is made as an ECO on the
+routed top of release 1.1. The partition, the frozen RTL and the flow scripts
+of release 1.1 stay as they are, so that make still rebuilds the databases of
+release 1.1, and the ECO'd top is built from them.
+
+11.1 Function
+-------------
+
+A sample word accepted by the input link sets the flag when its I or Q byte
+is -128 (0x80) or +127 (0x7F), whether its hop is kept or dropped and whether
+or not a hop start has opened a hop. The flag follows hop_error stage for
+stage: it is held over the dwell window, stored with each hop's descriptor,
+carried by the pass sequencer to the dwell's result and taken into the
+correction register. Two points differ from hop_error. The word that completes
+a dwell's last hop lies in the window, and in that cycle the input link clears
+its window flags while the sample buffer stores them, so the sample buffer
+stores the flag ORed with that word's own compare (hop_error never meets this
+case, since one word cannot both drop and complete a hop). A clip is an event
+that a later word does not supersede, so a correction word that replaces one
+never presented takes the OR of both words' flags. The RTL change is the patch
+eco/rtl.patch, and the reference model, testbench and test cases follow by
+patches of their own.
+
+The flag's path is given below by stage, with its hop_error counterpart.
+
+.. table:: Clip flag stages
+
+   ================  ===================  ===========================================  ==========================================
+   stage             unit, region         register                                     counterpart
+   ================  ===================  ===========================================  ==========================================
+   detect and hold   input_link, west     clipped                                      hop_error
+   per bank          sample_buffer, west  info_clipped[1:0]                            info_hop_error[1:0]
+   per pass          pass_sequencer, west current_clipped, result_clipped              current_hop_error, result_hop_error
+   corridor          top nets             (repeaters only)                             result_hop_error's repeaters
+   output            output_link, east    correction_clipped, out_status[7]            correction_flags[2], out_status[3]
+   ================  ===================  ===========================================  ==========================================
+
+11.2 Netlist change
+-------------------
+
+The ECO is the script flow/eco_clipped.tcl, which reads the routed database of
+release 1.1. It finds each counterpart by name, checks that the logic around
+it is what the edit expects (it stops otherwise), and adds the new cells by
+name. Where a stage of hop_error's logic only selects or holds, its gates are
+copied with the flag's nets in place of hop_error's. The compare, the window
+OR of the sample buffer and the overrun OR of the output link are new. The
+cells added are listed below by stage.
+
+.. table:: Cells added by the ECO
+
+   ==================================  =====  ======================================================
+   stage                               cells  cells
+   ==================================  =====  ======================================================
+   flops                               7      the seven registers of section 11.1, each of its
+                                              counterpart's scan flop master
+   compare                             17     per byte nand4, nand3, nor2 (all ones), or4, or3, nor2
+                                              (all zeros) and mux2 on bit 7; nor2, inv and nor4 for
+                                              a sample word with either byte at an extreme
+   window hold                         2      nor2, nor2 (cleared with hop_error's clear term)
+   per bank                            5      or2 for the flag with the completing word's compare, and
+                                              per bank a load decode (nor2b, and2) and a mux2
+   per pass                            5      copies of current_hop_error's inv, a22oi and o21ai, a
+                                              copy of the bank-select nor2, and a mux2 for the result
+   corridor                            9      one repeater of the same master beside each of
+                                              result_hop_error's nine repeaters
+   output                              3      a21o (overrun OR), nor2b (copy of out_status[3]'s
+                                              load gate) and the port buffer, sg13g2_buf_1 like
+                                              out_status[3]'s
+   fanout and slack                    1      sg13g2_buf_1 beside hop_complete's driver
+   total                               49
+   ==================================  =====  ======================================================
+
+The ECO keeps to the kit's fanout limit of 8 on every net that it loads. A new
+load goes on the net itself, or on the nearest net of its buffer tree that has
+room. Where the whole tree is full, the net's driving gate is copied (the bank
+select of the pass sequencer). A net with less than 0.5 ns of setup slack in
+release 1.1 takes its new loads through a buffer beside its driver. This keeps
+the wire to the new cells off in_ready's path, the top's worst (0.17 ns in the
+flow's report of release 1.1). The first attempt loaded the sample buffer's
+bank hold nets, which lie on that path, and cost it 0.20 ns, so the banks'
+loads are decoded from hop_complete and write_bank instead.
+
+The tie cell that held out_status[7] low is removed, and the port buffer takes
+its place beside the pin. Sign-off proves the result equal to the patched RTL
+synthesized on its own (the equiv check) and compares it with the patched RTL
+(the rtl check).
+
+11.3 Placement, clock, reset and scan
+-------------------------------------
+
+Every cell of release 1.1 is locked, the fill is lifted, and each new cell is
+put on its counterpart and legalized into the nearest free sites. The flops
+are legalized first, so that the small gates do not take the few gaps that are
+wide enough for a flop (16.8 um). No cell of release 1.1 moves. The west
+region is nearly full around the input link, so the flops of the west stages
+stand 129 to 265 um from their counterparts, the nearest gaps that hold them.
+The gates stand within 77 um of theirs.
+
+A new flop takes the clock from the nearest leaf of its counterpart's clock
+group (the leaves that the tree builder built below the same root, driving
+registers only) with fewer than seven loads, so that a diode of antenna repair
+still keeps it within the limit of eight. Reset and scan enable come the same
+way from the nearest net of the counterpart's buffer tree. Most of the
+counterparts' own reset and scan-enable nets already hold eight loads. Each new
+flop is stitched into its counterpart's scan chain directly after it, so the
+top's chains grow from 990 flops to 994 (one chain) and 991 (three chains)
+against the limit of 1,300.
+
+11.4 Routing and sign-off
+-------------------------
+
+Only the nets with a new or changed pin lose their wires. Incremental global
+routing gives them new guides, and the detailed router routes them. Antenna
+repair runs on the result, the fill is placed again where cells went in, and
+the final stage extracts the ECO'd top as it does the top of release 1.1. This
+is an all-layer ECO, since release 1.1 holds no spare cells.
+
+The ECO'd top is signed off by signoff/hop_estimator_clipped.toml with the
+top's locked limits and feed points. Its frozen table starts from the routed
+database of release 1.1 and keeps its ports, pin shapes, pin order, outline and
+the place of every cell but the tie cell. Its goals bound the ECO by the counts
+above: 49 cells added and at most four antenna diodes more, one cell removed,
+no cell moved, and the routed nets of the ECO script's count with a margin for
+the router's neighbours.
