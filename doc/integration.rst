@@ -360,6 +360,16 @@ that the chip's own checks can cover them.
   (run 25), the SRAMs' own Metal1 pin shapes lie off the 5 nm grid (rule
   metal1_pin_Offgrid, 4,096 markers in the eight partition SRAMs), so a chip
   DRC that reads the kit's SRAMs whole will show them.
+- The ECO of release 1.2 placed five of its seven flops 129 to 265 um from
+  their counterparts, in the nearest gaps wide enough, and the two
+  info_clipped flops take their clock from a leaf 301 to 304 um away. Sign-off
+  and flat timing pass with them, and the whole-domain skew reads 0.474 ns.
+- The ECO took 0.104 ns of setup slack from in_ready, the top's worst path
+  (+0.122 ns at sign-off against +0.226 ns in release 1.1), mostly by coupling
+  to the new wires around the input link.
+- A second draw of mutants on the patched RTL (seed 2, not the configured
+  draw) caught 24 of 30. Its survivors lie in logic of release 1.1 and are
+  listed in run 27. The configured draw passes.
 - A stricter copy of the kit's antenna deck, which counts only real diodes,
   runs on the top's merged GDS in make checks, and reported no item on run
   20's GDS.

@@ -852,6 +852,9 @@ The ECO'd top is signed off by signoff/hop_estimator_clipped.toml with the
 top's locked limits and feed points. Its frozen table starts from the routed
 database of release 1.1 and keeps its ports, pin shapes, pin order, outline and
 the place of every cell but the tie cell. Its goals bound the ECO by the counts
-above: 49 cells added and at most four antenna diodes more, one cell removed,
-no cell moved, and the routed nets of the ECO script's count with a margin for
-the router's neighbours.
+above: at most 53 cells added (the 49 and up to four antenna diodes), one cell
+removed and none moved. The ECO script routes 103 nets again: the 48 new nets,
+and 55 nets of release 1.1 that gain a pin (the 16 sample bits or their
+buffers, the new flops' clock, reset, scan-enable and scan-chain nets, and the
+enables and selects that the copied gates share). The detailed router moves
+some neighbours of these to make room (51 in run 27), so the bound is 160.

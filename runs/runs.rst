@@ -50,4 +50,9 @@ that of the detailed router. A dash marks a figure that the stage does not give.
    24   both           sign-off   +0.226    -         +0.030     0         0    straps to the edges, PASS, 0.50% IR
    25   hop_estimator  drc        -         -         -          -         -    extra rules: 0 items, 175 min
    26   both           sign-off   +0.226    -         +0.030     0         0    release 1.1, --release PASS
+   27   hop_estimator  eco        +0.074    0.000     +0.107     -         0    ECO attempt 3, 7 fanout misses
+   27   hop_estimator  eco        -0.049    -0.049    +0.107     -         0    ECO attempt 5, in_ready loaded
+   27   hop_estimator  eco        +0.066    0.000     +0.107     -         0    ECO attempt 9, 49 cells added
+   27   clipped top    sign-off   +0.122    -         +0.107     0         0    SIGNOFF PASS, 154 nets rerouted
+   28   all three      sign-off   +0.122    -         +0.030     0         0    release 1.2, --release PASS
    ===  =============  =========  ========  ========  =========  ========  ===  ===================================
