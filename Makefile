@@ -19,7 +19,7 @@ SIGNOFF_FLAGS   ?=
 SIGNOFF_LEVEL    = signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 LEVELS   = correlator hop_estimator
 
-.PHONY: test test-function test-partition-flow test-early cases checks checks-clipped \
+.PHONY: test test-function test-partition-flow test-early cases checks \
         synth place views signoff release handoff clean
 
 # -----------------------------------------------------------------------------
@@ -30,10 +30,9 @@ test:
 	$(MAKE) -j 2 --no-print-directory test-function test-partition-flow
 	$(MAKE) --no-print-directory test-early
 
-test-function: eco-src
+test-function:
 	$(SIGNOFF) signoff/hop_estimator.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_hop_estimator
 	$(SIGNOFF) signoff/correlator.toml --only lock,design --out build/signoff/ci_correlator
-	$(SIGNOFF) signoff/hop_estimator_clipped.toml --only lock,design,bench --out build/signoff/ci_hop_estimator_clipped
 
 test-partition-flow:
 	$(MAKE) -f flow.mk LEVEL=correlator place check_floorplan
@@ -49,18 +48,11 @@ test-early:
 include checks.mk
 include handoff.mk
 include trial.mk
-include eco.mk
 
 # Run with -k, so that one failing check does not hide the others
 checks: flat-timing scan-shift reset-xsim targets antenna-strict partition-antennas supply-sources \
         current-density chip-trial
 
-# The same checks on the ECO'd top of release 1.2, its RTL the patched copy
-CLIPPED_CHECKS = TOP_BUILD=build/hop_estimator_clipped TOP_SIGNOFF=hop_estimator_clipped \
-  TOP_DESIGN=build/eco/src/design.json CHECKS_DIR=build/checks_clipped TRIAL_DIR=build/chip_trial_clipped
-
-checks-clipped: eco-src
-	$(MAKE) -k --no-print-directory checks $(CLIPPED_CHECKS)
 
 # -----------------------------------------------------------------------------
 # Generated test cases
@@ -88,20 +80,17 @@ views:
 # Sign-off of every level, then the own checks
 # -----------------------------------------------------------------------------
 # A failing check does not stop the others: the run's verdicts are collected
-# and the target fails at the end if any did. Release 1.2 signs off the
-# partition, the top of release 1.1 and the ECO'd top, and runs the own
-# checks on the ECO'd top. The stricter antenna deck runs beside the
-# sign-off runs.
-signoff: views eco
-	@mkdir -p build/checks_clipped
+# and the target fails at the end if any did. The stricter antenna deck runs
+# beside the sign-off runs.
+signoff: views
+	@mkdir -p build/checks
 	status=0; \
-	$(MAKE) --no-print-directory build/checks_clipped/antenna/hop_estimator.lyrdb $(CLIPPED_CHECKS) \
-	  > build/checks_clipped/antenna_run.log 2>&1 & antenna=$$!; \
+	$(MAKE) --no-print-directory build/checks/antenna/hop_estimator.lyrdb \
+	  > build/checks/antenna_run.log 2>&1 & antenna=$$!; \
 	$(SIGNOFF_LEVEL) signoff/correlator.toml || status=1; \
 	$(SIGNOFF_LEVEL) signoff/hop_estimator.toml || status=1; \
-	$(SIGNOFF_LEVEL) signoff/hop_estimator_clipped.toml || status=1; \
-	wait $$antenna || { tail -5 build/checks_clipped/antenna_run.log; status=1; }; \
-	$(MAKE) -k --no-print-directory checks-clipped || status=1; \
+	wait $$antenna || { tail -5 build/checks/antenna_run.log; status=1; }; \
+	$(MAKE) -k --no-print-directory checks || status=1; \
 	exit $$status
 
 # The release: the same build, with the command's release bars, then the

@@ -12,7 +12,7 @@ CHECKS_DIR  ?= build/checks
 CHECK_STAGE ?= final
 
 # The top under check: its build folder, its sign-off run and the design
-# file of its RTL. make checks-clipped points them at the ECO'd top.
+# file of its RTL.
 TOP_BUILD   ?= build/hop_estimator
 TOP_SIGNOFF ?= hop_estimator
 TOP_DESIGN  ?= design.json

@@ -5,10 +5,9 @@ HANDOFF_DIR     := build/handoff
 HANDOFF_WORK    := build/handoff_work
 HANDOFF_THREADS ?= 6
 
-# Release 1.2 hands off the ECO'd top. The top of release 1.1 is handed off
-# with HANDOFF_TOP_BUILD=build/hop_estimator HANDOFF_TOP_SIGNOFF=hop_estimator.
-HANDOFF_TOP_BUILD   ?= build/hop_estimator_clipped
-HANDOFF_TOP_SIGNOFF ?= hop_estimator_clipped
+# The top's build folder and sign-off run
+HANDOFF_TOP_BUILD   ?= build/hop_estimator
+HANDOFF_TOP_SIGNOFF ?= hop_estimator
 HANDOFF_TOP          = --top-build $(HANDOFF_TOP_BUILD) --top-signoff $(HANDOFF_TOP_SIGNOFF)
 
 .PHONY: handoff-sdc-check

@@ -63,6 +63,8 @@ module hop_estimator
   logic        hop_apply;
   logic        hop_error;
   logic        config_error;
+  logic        clipped;
+  logic        clip_sample;
   logic        config_write;
   logic        config_read;
   logic [5:0]  config_address;
@@ -94,6 +96,8 @@ module hop_estimator
     .hop_apply      (hop_apply),
     .hop_error      (hop_error),
     .config_error   (config_error),
+    .clipped        (clipped),
+    .clip_sample    (clip_sample),
     .config_write   (config_write),
     .config_read    (config_read),
     .config_address (config_address),
@@ -157,6 +161,7 @@ module hop_estimator
   logic        replay_apply;
   logic        replay_hop_error;
   logic        replay_config_error;
+  logic        replay_clipped;
   logic        replay_take;
   logic        replay_release;
   logic        read_enable;
@@ -180,6 +185,8 @@ module hop_estimator
     .hop_apply           (hop_apply),
     .hop_error           (hop_error),
     .config_error        (config_error),
+    .clipped             (clipped),
+    .clip_sample         (clip_sample),
     .write_free          (write_free),
     .spare_free          (spare_free),
     .replay_ready        (replay_ready),
@@ -189,6 +196,7 @@ module hop_estimator
     .replay_apply        (replay_apply),
     .replay_hop_error    (replay_hop_error),
     .replay_config_error (replay_config_error),
+    .replay_clipped      (replay_clipped),
     .replay_take         (replay_take),
     .replay_release      (replay_release),
     .read_enable         (read_enable),
@@ -205,6 +213,7 @@ module hop_estimator
   logic                  dwell_end;
   logic                  result_hop_error;
   logic                  result_config_error;
+  logic                  result_clipped;
 
   pass_sequencer u_pass_sequencer (
     .clk                 (clk),
@@ -217,6 +226,7 @@ module hop_estimator
     .replay_apply        (replay_apply),
     .replay_hop_error    (replay_hop_error),
     .replay_config_error (replay_config_error),
+    .replay_clipped      (replay_clipped),
     .replay_take         (replay_take),
     .replay_release      (replay_release),
     .read_enable         (read_enable),
@@ -234,7 +244,8 @@ module hop_estimator
     .dwell_end           (dwell_end),
     .result_bank         (result_bank),
     .result_hop_error    (result_hop_error),
-    .result_config_error (result_config_error)
+    .result_config_error (result_config_error),
+    .result_clipped      (result_clipped)
   );
 
   // ---------------------------------------------------------------------------
@@ -428,6 +439,7 @@ module hop_estimator
     .lock             (detected),
     .hop_error        (result_hop_error),
     .config_error     (result_config_error),
+    .clipped          (result_clipped),
     .saturated        (saturated),
     .edge_peak        (edge_peak),
     .reply_valid      (reply_valid),

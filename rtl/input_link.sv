@@ -23,6 +23,8 @@ module input_link
   output logic        hop_apply,
   output logic        hop_error,
   output logic        config_error,
+  output logic        clipped,
+  output logic        clip_sample,
   output logic        config_write,
   output logic        config_read,
   output logic [5:0]  config_address,
@@ -148,6 +150,27 @@ module input_link
     end else begin
       hop_error    <= hop_error || hop_dropped;
       config_error <= config_error || write_ignored;
+    end
+  end
+
+  // Clip flag of the dwell window (release 1.2)
+  // A sample word whose I or Q byte stands at -128 or +127 marks the
+  // window, whether its hop is kept or dropped. The flag follows hop_error's
+  // window; clip_sample gives the accepted word's own compare, which the
+  // sample buffer ORs in when that word completes the dwell's last hop.
+  function automatic logic at_extreme(input logic [7:0] value);
+    return (value == 8'h80) || (value == 8'h7f);
+  endfunction
+
+  assign clip_sample = is_sample && (at_extreme(word[15:8]) || at_extreme(word[7:0]));
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      clipped <= 1'b0;
+    end else if (hop_complete && hop_last) begin
+      clipped <= 1'b0;
+    end else begin
+      clipped <= clipped || clip_sample;
     end
   end
 

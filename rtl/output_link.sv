@@ -10,6 +10,7 @@ module output_link (
   input  logic        lock,
   input  logic        hop_error,
   input  logic        config_error,
+  input  logic        clipped,
   input  logic        saturated,
   input  logic        edge_peak,
   input  logic        reply_valid,
@@ -24,6 +25,7 @@ module output_link (
   logic        correction_full;
   logic [63:0] correction_word;
   logic [5:0]  correction_flags;
+  logic        correction_clipped;
   logic        reply_full;
   logic [21:0] reply_word;
   logic        output_free;
@@ -49,11 +51,14 @@ module output_link (
 
   always_ff @(posedge correction_clk or negedge reset_n) begin
     if (!reset_n) begin
-      correction_word  <= '0;
-      correction_flags <= '0;
+      correction_word    <= '0;
+      correction_flags   <= '0;
+      correction_clipped <= 1'b0;
     end else begin
-      correction_word  <= correction_data;
-      correction_flags <= {edge_peak, saturated, config_error, hop_error, overrun, lock};
+      correction_word    <= correction_data;
+      correction_flags   <= {edge_peak, saturated, config_error, hop_error, overrun, lock};
+      // A word that replaces one never presented keeps its clip (release 1.2)
+      correction_clipped <= clipped || (overrun && correction_clipped);
     end
   end
 
@@ -108,7 +113,7 @@ module output_link (
       out_status <= '0;
     end else if (load_correction) begin
       out_data   <= correction_word;
-      out_status <= {1'b0, correction_flags, 1'b0};
+      out_status <= {correction_clipped, correction_flags, 1'b0};
     end else begin
       out_data   <= {42'd0, reply_word};
       out_status <= 8'b0000_0001;

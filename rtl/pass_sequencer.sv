@@ -14,6 +14,7 @@ module pass_sequencer
   input  logic                  replay_apply,
   input  logic                  replay_hop_error,
   input  logic                  replay_config_error,
+  input  logic                  replay_clipped,
   output logic                  replay_take,
   output logic                  replay_release,
   output logic                  read_enable,
@@ -31,7 +32,8 @@ module pass_sequencer
   output logic                  dwell_end,
   output logic                  result_bank,
   output logic                  result_hop_error,
-  output logic                  result_config_error
+  output logic                  result_config_error,
+  output logic                  result_clipped
 );
 
   localparam int PREAMBLE_CYCLES   = 16;
@@ -57,6 +59,7 @@ module pass_sequencer
   logic current_apply;
   logic current_hop_error;
   logic current_config_error;
+  logic current_clipped;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -66,6 +69,7 @@ module pass_sequencer
       current_apply        <= 1'b0;
       current_hop_error    <= 1'b0;
       current_config_error <= 1'b0;
+      current_clipped      <= 1'b0;
     end else if (replay_take) begin
       current_first        <= replay_first;
       current_last         <= replay_last;
@@ -73,6 +77,7 @@ module pass_sequencer
       current_apply        <= replay_apply;
       current_hop_error    <= replay_hop_error;
       current_config_error <= replay_config_error;
+      current_clipped      <= replay_clipped;
     end
   end
 
@@ -270,10 +275,12 @@ module pass_sequencer
       result_bank         <= 1'b0;
       result_hop_error    <= 1'b0;
       result_config_error <= 1'b0;
+      result_clipped      <= 1'b0;
     end else if (last_launch && current_last) begin
       result_bank         <= current_bank;
       result_hop_error    <= current_hop_error;
       result_config_error <= current_config_error;
+      result_clipped      <= current_clipped;
     end
   end
 

@@ -18,6 +18,8 @@ module sample_buffer
   input  logic        hop_apply,
   input  logic        hop_error,
   input  logic        config_error,
+  input  logic        clipped,
+  input  logic        clip_sample,
   output logic        write_free,
   output logic        spare_free,
   output logic        replay_ready,
@@ -27,6 +29,7 @@ module sample_buffer
   output logic        replay_apply,
   output logic        replay_hop_error,
   output logic        replay_config_error,
+  output logic        replay_clipped,
   input  logic        replay_take,
   input  logic        replay_release,
   input  logic        read_enable,
@@ -102,6 +105,7 @@ module sample_buffer
   logic [1:0] info_apply;
   logic [1:0] info_hop_error;
   logic [1:0] info_config_error;
+  logic [1:0] info_clipped;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -111,6 +115,7 @@ module sample_buffer
       info_apply        <= '0;
       info_hop_error    <= '0;
       info_config_error <= '0;
+      info_clipped      <= '0;
     end else if (hop_complete) begin
       info_first[write_bank]        <= hop_first;
       info_last[write_bank]         <= hop_last;
@@ -118,6 +123,9 @@ module sample_buffer
       info_apply[write_bank]        <= hop_apply;
       info_hop_error[write_bank]    <= hop_error;
       info_config_error[write_bank] <= config_error;
+      // The completing word's own compare is ORed in, since the input link
+      // clears its flag in this cycle (release 1.2).
+      info_clipped[write_bank]      <= clipped || clip_sample;
     end
   end
 
@@ -127,6 +135,7 @@ module sample_buffer
   assign replay_apply        = info_apply[take_bank];
   assign replay_hop_error    = info_hop_error[take_bank];
   assign replay_config_error = info_config_error[take_bank];
+  assign replay_clipped      = info_clipped[take_bank];
 
   // Reference chips of samples 64 to 191, shifted in as they arrive
   logic         chip_sample;

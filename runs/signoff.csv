@@ -31,19 +31,3 @@ hop_estimator,setup_slack_ns,0.225598
 hop_estimator,synth_cells,20653
 hop_estimator,timed_endpoints,19228
 hop_estimator,wire_length_um,2.48007e+06
-hop_estimator_clipped,bench_correction_latency_cycles,552
-hop_estimator_clipped,bench_cycles,36067
-hop_estimator_clipped,bench_hop_cycles,4272
-hop_estimator_clipped,cell_area_um2,492615
-hop_estimator_clipped,core_area_um2,5.80521e+06
-hop_estimator_clipped,die_area_um2,5.86756e+06
-hop_estimator_clipped,excepted_endpoints,12
-hop_estimator_clipped,exceptions,6
-hop_estimator_clipped,hold_slack_ns,0.106802
-hop_estimator_clipped,max_delays_ns,8.7
-hop_estimator_clipped,period_ns,8.7
-hop_estimator_clipped,power_mw,97.1458
-hop_estimator_clipped,setup_slack_ns,0.121801
-hop_estimator_clipped,synth_cells,20693
-hop_estimator_clipped,timed_endpoints,19272
-hop_estimator_clipped,wire_length_um,2.49635e+06

@@ -61,12 +61,6 @@ reason = "test_mode passes rst_n around the synchronizers so that scan controls 
 [power]
 workload = "test=workload"
 
-# Reserved status bit
-[[allow]]
-what   = "constant_output"
-names  = ["out_status[7]"]
-reason = "bit 7 of out_status is reserved and zero (interface specification, section 5.3)"
-
 # Lockup latches where a top chain enters a partition's clock tree
 [[allow]]
 what   = "latch"
