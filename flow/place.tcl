@@ -230,7 +230,9 @@ buffer_ports
 # each output that the top reads gets a buffer beside its pin, below the
 # keep-out ring. Without it the partitions' port buffers drove the wire to
 # the east cluster, and flat timing missed the readout budget of
-# correlator_0 and correlator_1 (run 16).
+# correlator_0 and correlator_1 (run 16). The net from the pin to the
+# buffer is kept as well, since hold repair on a path through it stopped
+# with RSZ-3009 when its only load was the kept buffer.
 if {[info exists partition_master]} {
   set output_buffer [[ord::get_db] findMaster $partition_output_buffer]
   set buffered 0
@@ -268,6 +270,7 @@ if {[info exists partition_master]} {
       $buffer setLocation [expr {$x + [$box xMin]}] [expr {$y - round(2 * $macro_halo * [$block getDbUnitsPerMicron])}]
       $buffer setPlacementStatus PLACED
       $buffer setDoNotTouch 1
+      $net setDoNotTouch 1
       incr buffered
     }
   }
