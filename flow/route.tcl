@@ -48,6 +48,9 @@ foreach inst $partitions {
         }
       }
     }
+    # Output nets are kept from repair, so they are opened for the diode.
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     foreach spot $spots {
       set cell [odb::dbInst_create $block $diode "partition_diode_$guarded"]
       [$cell findITerm A] connect $net
@@ -55,6 +58,7 @@ foreach inst $partitions {
       $cell setPlacementStatus PLACED
       incr guarded
     }
+    $net setDoNotTouch $kept
   }
 }
 
