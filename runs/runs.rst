@@ -55,4 +55,5 @@ that of the detailed router. A dash marks a figure that the stage does not give.
    27   hop_estimator  eco        +0.066    0.000     +0.107     -         0    ECO attempt 9, 49 cells added
    27   clipped top    sign-off   +0.122    -         +0.107     0         0    SIGNOFF PASS, 154 nets rerouted
    28   all three      sign-off   +0.122    -         +0.030     0         0    release 1.2, --release PASS
+   29   hop_estimator  mutants    -         -         -          -         -    seed-2 draw 27 of 30, 17 of 20
    ===  =============  =========  ========  ========  =========  ========  ===  ===================================
