@@ -20,7 +20,7 @@ SIGNOFF_LEVEL    = signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 LEVELS   = correlator hop_estimator
 
 .PHONY: test test-function test-partition-flow test-early cases checks \
-        synth place views signoff release handoff clean
+        synth place views signoff power-copies release handoff clean
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -93,11 +93,27 @@ signoff: views
 	$(MAKE) -k --no-print-directory checks || status=1; \
 	exit $$status
 
+# The partition's power with each copy's own activity, beside the sign-off
+# figure, which counts four copies of correlator_0.
+POWER_COPIES = 0 1 2 3
+power-copies:
+	$(PYTHON) scripts/power_copies.py --write-designs build/power/designs
+	@mkdir -p build/power
+	status=0; pids=; \
+	for copy in $(POWER_COPIES); do \
+	  signoff run -j 3 signoff/correlator.toml -D design_file=build/power/designs/correlator_copy$$copy.json \
+	    --only power --out build/signoff/correlator_copy$$copy > build/power/copy$$copy.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	test $$status = 0 || { tail -3 build/power/copy*.log; exit 1; }
+	$(PYTHON) scripts/power_copies.py --summary build/signoff --out build/power/copies.txt
+
 # The release: the same build, with the command's release bars, then the
 # hand-off views. A release run compares its figures with runs/signoff.csv,
 # which a run of its own records (make signoff SIGNOFF_FLAGS=--record).
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory power-copies
 	$(MAKE) --no-print-directory handoff
 
 clean:

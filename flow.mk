@@ -175,7 +175,7 @@ export ROUTE_ITERATIONS      ?= 64
 # The top's clock plan pads its partition branches to the partition's
 # latency budget.
 export PARTITION_LATENCY_FILE = $(PARTITION_DIR)/clock_latency_budget.txt
-CTS_INPUTS = flow/cts.tcl flow/hold_record.tcl $(FLOW_COMMON) $(if $(BLOCK_VIEWS),flow/clock_plan.tcl $(PARTITION_LATENCY_FILE))
+CTS_INPUTS = flow/cts.tcl flow/clock_fanout.tcl flow/hold_record.tcl $(FLOW_COMMON) $(if $(BLOCK_VIEWS),flow/clock_plan.tcl $(PARTITION_LATENCY_FILE))
 
 $(BUILD_DIR)/stamps/cts: FORCE $(BUILD_DIR)/4_place.odb
 	$(call stamp,$(BUILD_DIR)/4_place.odb $(CTS_INPUTS),$(ROUTE_SETTINGS))

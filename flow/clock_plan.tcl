@@ -314,50 +314,7 @@ clock_tree_synthesis -clk_nets [join $leaf_nets " "] -sink_clustering_enable \
   -distance_between_buffers $cts_buffer_distance -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -repair_clock_nets -apply_ndr none {*}$cts_extra_arguments
 
-# The tree builder left the root buffer behind one clock gate with 16
-# loads (run 16), against the kit's fanout limit of 8. Such a buffer gets
-# a twin on the same input, which takes the eastern half of its loads.
-set max_clock_fanout 8
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]] || [$inst findITerm X] eq "NULL"} {
-    continue
-  }
-  set net [[$inst findITerm X] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      lassign [iterm_centre $iterm] x y
-      lappend loads [list $x $iterm]
-    }
-  }
-  if {[llength $loads] <= $max_clock_fanout} {
-    continue
-  }
-  set loads [lsort -integer -index 0 $loads]
-  set moved [lrange $loads [expr {[llength $loads] / 2}] end]
-  set twin [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_twin"]
-  set twin_net [odb::dbNet_create $block "[$net getName]_twin"]
-  $twin_net setSigType CLOCK
-  [$twin findITerm A] connect [[$inst findITerm A] getNet]
-  [$twin findITerm X] connect $twin_net
-  set xs {}
-  set ys {}
-  foreach entry $moved {
-    set iterm [lindex $entry 1]
-    lassign [iterm_centre $iterm] x y
-    lappend xs $x
-    lappend ys $y
-    $iterm disconnect
-    $iterm connect $twin_net
-  }
-  $twin setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
-    [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-  $twin setPlacementStatus PLACED
-  puts "Split [$inst getName]: [llength $moved] of [llength $loads] loads to [$twin getName]"
-}
+split_clock_fanout $clock_max_loads
 legalize
 
 # -----------------------------------------------------------------------------

@@ -57,11 +57,19 @@ set place_routability_driven 1
 # -----------------------------------------------------------------------------
 # Clock tree and repair
 # -----------------------------------------------------------------------------
-set cts_cluster_size         8
-set cts_cluster_diameter    60
-set cts_buffer_distance    100
+# Leaves of at most seven sinks, so that an antenna diode still fits
+# under the kit's fanout limit of 8, over a wider diameter, with a
+# buf_16 tree and buf_8 cluster drivers. The stock tree of 60 um clusters
+# spent 9.8 mW on 719 buffers at placement, this one 7.7 mW, with the
+# sinks' spread from 0.24 to 0.30 ns (run 30). Branch nets above eight
+# loads are split after the tree is built.
+set cts_cluster_size         7
+set cts_cluster_diameter   150
+set cts_buffer_distance    200
 set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer     sg13g2_buf_16
+set cts_extra_arguments {-tree_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_8 -dont_use_dummy_load}
+set clock_max_loads          8
 set setup_margin          0.10
 set hold_margin           0.08
 

@@ -11,10 +11,9 @@ report_stage_timing $reports/cts_before.rpt
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
-# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters
-# take at most 8 sinks and the root is buffered every 100 um.
 # A level with a clock plan builds its own trunk and branches, and the
 # tree builder only its leaf trees.
+source [file join [file dirname [info script]] clock_fanout.tcl]
 if {[info exists clock_trunk_y]} {
   source [file join [file dirname [info script]] clock_plan.tcl]
 } else {
@@ -22,7 +21,8 @@ if {[info exists clock_trunk_y]} {
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance \
     -buf_list $cts_buffers -root_buf $cts_root_buffer \
-    -repair_clock_nets -apply_ndr none
+    -repair_clock_nets -apply_ndr none {*}$cts_extra_arguments
+  split_clock_fanout $clock_max_loads
 }
 
 # The tree's root and delay buffers can land over a partition, hundreds of

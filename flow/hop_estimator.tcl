@@ -124,12 +124,15 @@ set region_cells [dict create west {
 # -----------------------------------------------------------------------------
 # Clock tree and repair
 # -----------------------------------------------------------------------------
-set cts_cluster_size         8
-set cts_cluster_diameter    60
-set cts_buffer_distance    100
+# Leaf trees as in the partition: at most seven sinks a leaf, a buf_16
+# tree and buf_8 cluster drivers (run 30).
+set cts_cluster_size         7
+set cts_cluster_diameter   150
+set cts_buffer_distance    200
 set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer     sg13g2_buf_16
-set cts_extra_arguments {}
+set cts_extra_arguments {-tree_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_8 -dont_use_dummy_load}
+set clock_max_loads          8
 set clock_gate_span      600.00
 # The partitions' trunk and branches (flow/clock_plan.tcl), 40 um above
 # the die's south edge. A stage's delay is mostly the buffer's own (about

@@ -118,9 +118,19 @@ module accumulator_pipeline
   end
 
   // Hop power of the selected item
+  // The hop power and the stored value are read only by the drain's
+  // writes, so both registers are clocked only while the drain is active.
+  logic        value_clk;
   logic [28:0] power_value;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  clock_gate u_value_gate (
+    .clk       (clk),
+    .enable    (drain_active),
+    .scan_en   (scan_en),
+    .gated_clk (value_clk)
+  );
+
+  always_ff @(posedge value_clk or negedge reset_n) begin
     if (!reset_n) begin
       power_value <= '0;
     end else begin
@@ -172,7 +182,7 @@ module accumulator_pipeline
   logic [31:0] stored_value;
   logic [32:0] total;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge value_clk or negedge reset_n) begin
     if (!reset_n) begin
       stored_value <= '0;
     end else begin

@@ -44,16 +44,34 @@ module power_unit
     end
   end
 
+  // The magnitudes and the segment power are read only in the cycle after
+  // a capture, so their registers are clocked only then. Between captures
+  // they hold their last value.
+  logic magnitude_clk;
+
+  clock_gate u_magnitude_gate (
+    .clk       (clk),
+    .enable    (|capture),
+    .scan_en   (scan_en),
+    .gated_clk (magnitude_clk)
+  );
+
+  always_ff @(posedge magnitude_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      magnitude_i <= '0;
+      magnitude_q <= '0;
+    end else begin
+      magnitude_i <= 13'(selected_i[13] ? -selected_i : selected_i);
+      magnitude_q <= 13'(selected_q[13] ? -selected_q : selected_q);
+    end
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      magnitude_i  <= '0;
-      magnitude_q  <= '0;
       square_lane  <= '0;
       square_first <= 1'b0;
       square_last  <= 1'b0;
     end else begin
-      magnitude_i  <= 13'(selected_i[13] ? -selected_i : selected_i);
-      magnitude_q  <= 13'(selected_q[13] ? -selected_q : selected_q);
       square_lane  <= capture;
       square_first <= |first;
       square_last  <= |last;
@@ -66,17 +84,32 @@ module power_unit
   logic             sum_first;
   logic             sum_last;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic             segment_clk;
+
+  clock_gate u_segment_gate (
+    .clk       (clk),
+    .enable    (|square_lane),
+    .scan_en   (scan_en),
+    .gated_clk (segment_clk)
+  );
+
+  always_ff @(posedge segment_clk or negedge reset_n) begin
     if (!reset_n) begin
       segment_power <= '0;
-      sum_lane      <= '0;
-      sum_first     <= 1'b0;
-      sum_last      <= 1'b0;
     end else begin
       segment_power <= folded_square(magnitude_i) + folded_square(magnitude_q);
-      sum_lane      <= square_lane;
-      sum_first     <= square_first;
-      sum_last      <= square_last;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      sum_lane  <= '0;
+      sum_first <= 1'b0;
+      sum_last  <= 1'b0;
+    end else begin
+      sum_lane  <= square_lane;
+      sum_first <= square_first;
+      sum_last  <= square_last;
     end
   end
 

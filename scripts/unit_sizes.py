@@ -44,10 +44,10 @@ FLOW_ROWS = [
     ("hold buffers", "hold<n> of repair_timing -hold and hold_mend_<n>, with a delay or buffer master",
      r"hold\d+|hold_mend_\d+", r"sg13g2_(dlygate\w+|buf_\d+)"),
     ("clock tree", "clkbuf_*, clkload<n> and delaybuf_* of the tree builder, clk_trunk_*, clk_west_*, "
-     "clk_east_*, clk_partition*, clk_pad_*, clk_trim_*, clk_reach_* and *_twin of the clock plan and "
+     "clk_east_*, clk_partition*, clk_pad_*, clk_trim_* and clk_reach_* of the clock plan and "
      "trim, with a buffer or inverter master, and clock gate copies *_copy",
      r"clkbuf_.*|clkload\d+|delaybuf_.*|clk_(trunk|west|east|pad|trim|reach)_\d+"
-     r"|clk_partition\d+_(\d+|driver)|.*_twin", BUFFER),
+     r"|clk_partition\d+_(\d+|driver)", BUFFER),
     ("clock tree", None, r".*_copy", r"sg13g2_s?lgcp_\d+"),
     ("port buffers", "input<n> and output<n> of buffer_ports, partition_output_<n>, with a buffer master",
      r"input\d+|output\d+|partition_output_\d+", BUFFER),

@@ -2,7 +2,12 @@
 # correlator.toml: sign-off configuration of the correlation partition
 # -----------------------------------------------------------------------------
 include = ["signoff/correlator.limits.toml", "signoff/correlator_sources.toml"]
-design  = "designs/correlator.json"
+design  = "$design_file"
+
+# The power check simulates correlator_0 in place, and design_file names
+# another copy's description (make power-copies).
+[vars]
+design_file = "designs/correlator.json"
 
 [files]
 synth = "build/correlator/1_synth.v"
