@@ -51,7 +51,7 @@ include trial.mk
 
 # Run with -k, so that one failing check does not hide the others
 checks: flat-timing scan-shift reset-xsim targets antenna-strict partition-antennas supply-sources \
-        current-density chip-trial
+        current-density chip-trial clock-fanout
 
 
 # -----------------------------------------------------------------------------

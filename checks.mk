@@ -21,7 +21,7 @@ STA          = sta -no_init -no_splash -exit
 OPENROAD_RUN = openroad -no_init -no_splash -exit
 
 .PHONY: flat-timing scan-shift reset-xsim targets antenna-strict partition-antennas supply-sources \
-        current-density
+        current-density clock-fanout
 
 # -----------------------------------------------------------------------------
 # Views by stage
@@ -149,6 +149,20 @@ partition-antennas:
 	ANTENNA_DEF=$(TOP_BUILD)/6_final.def ANTENNA_OUT=$(CHECKS_DIR)/partition_antennas_$${PARTITION_DIODES:-keep}.rpt \
 	  $(OPENROAD_RUN) scripts/partition_antennas.tcl > $(CHECKS_DIR)/partition_antennas.log 2>&1; status=$$?; \
 	  tail -1 $(CHECKS_DIR)/partition_antennas.log; exit $$status
+
+# -----------------------------------------------------------------------------
+# Clock fanout after antenna repair
+# -----------------------------------------------------------------------------
+clock-fanout:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	for level in correlator hop_estimator; do \
+	  database=build/$$level/6_final.odb; \
+	  test $$level = hop_estimator && database=$(TOP_BUILD)/6_final.odb; \
+	  FANOUT_DB=$$database FANOUT_OUT=$(CHECKS_DIR)/clock_fanout_$$level.rpt \
+	    $(OPENROAD_RUN) scripts/clock_fanout_report.tcl > $(CHECKS_DIR)/clock_fanout_$$level.log 2>&1 || \
+	    { tail -3 $(CHECKS_DIR)/clock_fanout_$$level.log; status=1; }; \
+	done; exit $$status
 
 # -----------------------------------------------------------------------------
 # Supply feed points

@@ -73,3 +73,93 @@ proc split_clock_fanout {max_loads} {
   }
   utl::warn FLW 81 "clock buffers still over $max_loads loads after six rounds of splitting"
 }
+
+# -----------------------------------------------------------------------------
+# Gated groups
+# -----------------------------------------------------------------------------
+# The tree builder balances a gate's tree against the free registers only
+# coarsely. The accumulator's value gate, whose registers sit beside the
+# SRAMs, came out 0.18 ns ahead of the partition's other registers once
+# routed (run 31). Each group behind a clock gate whose mean slow-corner
+# arrival lies more than 0.6 pads before the mean of every register gets
+# pad buffers ahead of the gate. Each round pads two thirds of the gap, so
+# that a pad slower than estimated cannot overshoot.
+
+proc clock_group_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set ::clock_gate_pads 0
+
+proc balance_clock_gates {pad_master pad_delay} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $pad_master]
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure clk] name pins means
+    set sums [dict create]
+    set counts [dict create]
+    set total 0.0
+    dict for {pin corners} $pins {
+      set time [sta::time_sta_ui [dict get $corners slow]]
+      set total [expr {$total + $time}]
+      set gate [clock_group_root [sta::sta_to_db_pin $pin]]
+      if {$gate eq "" || ![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} {
+        continue
+      }
+      dict set sums $gate [expr {[dict exists $sums $gate] ? [dict get $sums $gate] + $time : $time}]
+      dict incr counts $gate
+    }
+    set target [expr {$total / [dict size $pins]}]
+
+    set padded 0
+    dict for {gate sum} $sums {
+      set mean [expr {$sum / [dict get $counts $gate]}]
+      set gap [expr {$target - $mean}]
+      if {$gap < 0.6 * $pad_delay} {
+        continue
+      }
+      set count [expr {max(1, int(0.67 * $gap / $pad_delay))}]
+      set clock_pin [$gate findITerm CLK]
+      set net [$clock_pin getNet]
+      $clock_pin disconnect
+      lassign [clock_fanout_centre $clock_pin] x y
+      for {set k 0} {$k < $count} {incr k} {
+        set pad [odb::dbInst_create $block $master "clkbuf_gate_pad_$::clock_gate_pads"]
+        set output [odb::dbNet_create $block "clknet_gate_pad_$::clock_gate_pads"]
+        $output setSigType CLOCK
+        [$pad findITerm A] connect $net
+        [$pad findITerm X] connect $output
+        $pad setLocation $x [expr {$y + 4 * $dbu * ($k + 1)}]
+        $pad setPlacementStatus PLACED
+        set net $output
+        incr ::clock_gate_pads
+      }
+      $clock_pin connect $net
+      puts [format "Clock gate %s: %.3f ns against %.3f ns, %d pads" [$gate getName] $mean $target $count]
+      incr padded
+    }
+    if {!$padded} {
+      return
+    }
+    legalize
+  }
+}

@@ -70,6 +70,8 @@ set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer     sg13g2_buf_16
 set cts_extra_arguments {-tree_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_8 -dont_use_dummy_load}
 set clock_max_loads          8
+set clock_pad_buffer     sg13g2_buf_4
+set clock_pad_delay          0.12
 set setup_margin          0.10
 set hold_margin           0.08
 

@@ -38,6 +38,9 @@ legalize
 # the tree is built, so the constraints are read again.
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+if {![info exists clock_trunk_y]} {
+  balance_clock_gates $clock_pad_buffer $clock_pad_delay
+}
 estimate_parasitics -placement
 report_stage_timing $reports/cts_tree.rpt
 

@@ -41,9 +41,8 @@ def power_of(report_path):
     figures = report.get("figures", {})
     if "power_mw" not in figures:
         sys.exit(f"power_copies: {report_path} has no power_mw figure")
-    checks = {check.get("name"): check for check in report.get("checks", [])}
-    status = checks.get("power", {}).get("status")
-    if status is not None and str(status).lower() != "pass":
+    status = report.get("checks", {}).get("power", {}).get("status")
+    if status != "pass":
         sys.exit(f"power_copies: the power check of {report_path} did not pass ({status})")
     return float(figures["power_mw"])
 
