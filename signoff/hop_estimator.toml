@@ -11,3 +11,8 @@ include = "signoff/hop_estimator_common.toml"
 # (hop_estimator_extra_rules.toml), and they found nothing.
 [decks]
 extra_rules = false
+
+# Workload power of release 1.3, 10% below release 1.2's 97.15 mW (run 28)
+[[goal]]
+figure = "power_mw"
+max    = 87.4
