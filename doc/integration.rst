@@ -175,19 +175,21 @@ only in scan test, where the test views time it (section 9).
 --------------------------------
 
 Both levels' Liberty views are written by OpenSTA's write_timing_model from the
-routed, extracted level, one corner a session. Output arcs are indexed by load
-and are derated where they are used. Every setup and hold constraint is
-computed without the 5% timing derate, and the timer does not derate a check,
-so the derate inside the block is missing from every input constraint. The
-figures below come from the model accuracy sessions on run 22's build, and
-runs 24 and 26 reproduced the top's table exactly.
+routed, extracted level, one corner a session. The writer takes the timing
+derate out while it computes a view, and it gives each output one
+clock-to-output arc, from its longest path. Output arcs are indexed by load and
+are derated by the timer where they are used. Constraints are not, because the
+timer does not derate a check.
 
-The partition's views hold scalar constraints, computed with the SDC's driving
-cells, which give 0.023 to 0.037 ns at the slow corner and 0.010 to 0.015 ns
-at the fast corner. The top presents 0.43 to 0.96 ns on the broadcast, readout
-request and scan inputs at the slow corner, and 0.02 to 0.04 ns at the fast
-corner. The table below splits the partition model's error on its worst pins
-into its causes, in ns of slack that the model claims and flat timing does not
+The partition's views are handed off as the abstract stage wrote them, since
+the top was built and signed off with them, so the derate inside the partition
+is missing from their constraints. They hold scalar constraints, computed with
+the SDC's driving cells, which give 0.023 to 0.037 ns at the slow corner and
+0.010 to 0.015 ns at the fast corner. The top presents 0.43 to 0.96 ns on the
+broadcast, readout request and scan inputs at the slow corner, and 0.02 to
+0.04 ns at the fast corner. The table below, from the model accuracy sessions
+on run 22's build, splits the partition model's error on its worst pins into
+its causes, in ns of slack that the model claims and flat timing does not
 have.
 
 .. table:: Partition model against flat, worst pins
@@ -209,32 +211,88 @@ effect of the pin's lumped capacitance on the top's clock net. The remainder
 of each total (at most 0.034 ns) comes from the wire and pin capacitance at
 the data pin.
 
-The top's hand-off functional views give each setup and hold constraint as a
-table over the constrained pin's transition (0.05 to 0.8 ns), merged from
-views written at each transition, so the chip's own drivers are taken into
-account. The driving cell's delay is not part of these tables. Each output
-has one clock-to-output arc, taken from the longest path, so a hold check on
-an output whose shortest path is much shorter reads the long one. The test
-views hold scalars computed with the shift constraints' sg13g2_buf_8 drivers.
+``make handoff`` completes the top's views at every corner, the functional and
+the test views alike, and each view is a pair of files. The late view
+(hop_estimator_CORNER.lib) gives each output the arcs of its longest path, as
+the writer does, and is read for max analysis. The early view
+(hop_estimator_CORNER_early.lib) gives the arcs of the shortest path and is
+read for min analysis. In OpenSTA the two are read with ``read_liberty -max``
+and ``read_liberty -min``, or with ``define_scene -liberty_max`` and
+``-liberty_min``. The early tables are the late ones moved down by the
+difference between the longest and the shortest arrival at the output, both
+taken without the derate at the SDC's load, and every other arc of the two
+files is the same. One file cannot carry both arcs, because OpenSTA 3.1 keeps
+only the first of two timing groups between the same pins, with or without
+min_delay_flag, and times setup and hold with it.
 
-The top's functional view was timed against the top's netlist, SPEF and
-partition views at its own ports (build/handoff/timing/top_model_vs_netlist.rpt).
-A chip-level path timed with the top's view must keep the margin below. For
-rst_n and scan_in the margin includes the partition model's error, since
-those paths enter a partition. A path with less than its margin must be timed
-with the netlists and SPEF of both levels.
+Every setup and hold constraint of the top's views carries the 5% derate
+inside the block. The session that writes each model also times every input
+from the clock edge, with and without the derate, and the difference in the
+port's slack is added to each of its constraints, at each transition of the
+table. Each constraint and its port's slack without the derate must add up to
+the period less the setup uncertainty, or to minus the hold uncertainty, which
+shows that the slack follows the writer's own paths. At the slow corner the
+derate adds 0.122 to 0.330 ns to setup and 0.122 to 0.304 ns to hold, and at
+the fast corner 0.054 to 0.143 ns and 0.054 to 0.129 ns. A chip that derates
+its own cells and nets by 5% therefore times a boundary path as flat timing
+does. It must not derate the views' checks again
+(``set_timing_derate -cell_check``).
 
-.. table:: Margin on the top's functional view
+The functional views give each setup and hold constraint as a table over the
+constrained pin's transition (0.05 to 0.8 ns), merged from views written at
+each transition, so the chip's own drivers are taken into account. The driving
+cell's delay is not part of these tables. The test views hold scalars computed
+with the shift constraints' sg13g2_buf_8 drivers.
+
+The top's functional views were timed against the top's netlist, SPEF and
+partition views at its own ports, with the pair read as above
+(build/handoff/timing/top_model_vs_netlist.rpt). ``make handoff`` fails where
+the views claim more than 0.015 ns of slack that the netlist does not have.
+With the derate and both arcs in place they differ from the netlist by about
+0.010 ns at most, which comes from the writer's pin model, since it lumps each
+pin's wire into the pin's capacitance. The table below gives the largest
+difference in each class on the baseline build of release 1.3 (commit
+015acd5), for the view as ``make handoff`` wrote it up to release 1.2 (one file,
+without the derate) and for the hand-off pair. That build has five registers
+without a clock, behind a copy of a clock gate that has no clock input, so
+``make handoff`` stops at its flat clock check. The figures were taken with
+that check set aside, and none of them depends on it.
+
+.. table:: The top's functional view against its netlist, model slack less netlist slack (ns)
+
+   ===================================  ===========  ========  ===========  ==========
+   ports                                setup,       setup,    hold,        hold,
+                                        one file     pair      one file     pair
+   ===================================  ===========  ========  ===========  ==========
+   in_valid, in_data                    +0.322       +0.010    +0.119       0.000
+   in_ready                             -0.011       -0.011    +1.103       +0.005
+   out_ready                            +0.302       +0.010    +0.092       -0.005
+   out_valid, out_data, out_status      -0.011       -0.011    +0.005       +0.005
+   rst_n                                +0.213       +0.010    false path   false path
+   scan_in                              +0.183       +0.010    +0.081       +0.010
+   scan_out                             -0.011       -0.011    +0.005       +0.005
+   ===================================  ===========  ========  ===========  ==========
+
+Read alone, the late view still overstates the hold slack of in_ready by
+1.103 ns at the fast corner, since its arc follows the longest path.
+
+A chip-level path timed with the top's views must keep the margin below. For
+rst_n and scan_in the margin adds the partition model's error on the same
+build (0.158 and 0.309 ns at setup, 0.021 ns at hold on scan_in), since those
+paths enter a partition. A path with less than its margin must be timed with
+the netlists and SPEF of both levels.
+
+.. table:: Margin on the top's functional views
 
    ===================================  =========  =========
    ports                                setup      hold
    ===================================  =========  =========
-   in_valid, in_data                    0.26 ns    0.09 ns
-   in_ready                             0          1.17 ns
-   out_ready                            0.29 ns    0.09 ns
+   in_valid, in_data                    0.01 ns    0
+   in_ready                             0          0.01 ns
+   out_ready                            0.01 ns    0
    out_valid, out_data, out_status      0          0.01 ns
-   rst_n                                0.32 ns    none
-   scan_in                              0.46 ns    0.10 ns
+   rst_n                                0.17 ns    none
+   scan_in                              0.32 ns    0.03 ns
    scan_out                             0          0.01 ns
    ===================================  =========  =========
 
@@ -276,8 +334,9 @@ its SHA-256 checksum and the stage that wrote it.
    ================================  ================================================
    LEVEL.gds                         layout, partitions and SRAMs merged at the top
    LEVEL.lef                         abstract with supply and pin antenna figures
-   LEVEL_slow/typ/fast.lib           functional timing view at each corner
+   LEVEL_slow/typ/fast.lib           functional view at each corner, late at the top
    LEVEL_test_slow/typ/fast.lib      test view, test_mode at 1 and scan_en free
+   hop_estimator_*_early.lib         the top's early view beside each of the above
    LEVEL.v                           final netlist
    LEVEL_slow/typ/fast.spef          extracted parasitics at each corner
    LEVEL_MODE_CORNER.sdc             constraints of each mode at each corner
@@ -343,13 +402,16 @@ are needed only to rebuild or to time the top with the partition as a model.
 The items below rest on an estimate or were not checked, and are listed so
 that the chip's own checks can cover them.
 
-- The timing views leave the 5% derate out of their constraints and give each
-  output one clock-to-output arc, so chip-level paths must keep the margins of
-  section 6.1. The test views were not compared with the netlist.
+- The partition's views leave the 5% derate out of their constraints and give
+  each output one clock-to-output arc, as the top was signed off with them.
+  They serve only inside the block, but their error reaches the top's views on
+  rst_n and scan_in, which keep the margins of section 6.1. The top's test
+  views were not compared with the netlist.
 - Timed with the partition's model instead of flat, the top's boundary paths
-  read up to 0.305 ns more setup slack and within 0.046 ns of the flat hold
-  slack (build/handoff/timing/model_vs_flat.rpt). The block was signed off
-  flat as well as on the model.
+  read up to 0.309 ns more setup slack and within 0.047 ns of the flat hold
+  slack on the baseline build of release 1.3
+  (build/handoff/timing/model_vs_flat.rpt). The block was signed off flat as
+  well as on the model.
 - The typical corner is used only for power and the typical Liberty view. The
   block is signed off at the slow and fast corners.
 - The top's DRC in sign-off runs without the kit's extra rules, which a

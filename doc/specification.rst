@@ -736,6 +736,12 @@ routed top of release 1.1. The partition, the frozen RTL and the flow scripts
 of release 1.1 stay as they are, so that make still rebuilds the databases of
 release 1.1, and the ECO'd top is built from them.
 
+From release 1.3 the clip flag is part of the base RTL, reference model,
+testbench and test generator, and both levels are built from them (section
+12). The patches, the ECO script and its sign-off configuration named below
+left the head with that change. Release 1.2 is rebuilt from its release
+commit, c994273.
+
 11.1 Function
 -------------
 

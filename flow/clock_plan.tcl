@@ -228,6 +228,16 @@ if {[llength $spread_gates]} {
   legalize
 }
 
+# repair_design splits a gate's output over the fanout limit by cloning
+# the gate, and leaves the clone's clock pin open: five threshold
+# registers had no clock in run 31. Such a clone joins the clock here.
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq "NULL"} {
+    [$inst findITerm CLK] connect $clk_net
+    puts "Connected the clock pin of [$inst getName]"
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Trunk and branches
 # -----------------------------------------------------------------------------

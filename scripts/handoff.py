@@ -1451,7 +1451,7 @@ def write_handoff(arguments, levels, out, work):
                                   "Liberty views' clock tree arcs"))
     manifest.append(("sdc_check.rpt", "scripts/handoff.py, from scripts/handoff_sdc_check.tcl sessions"))
 
-    # Top's functional views with slew tables, timed against its netlist
+    # Top's late and early views, timed against its netlist
     # A separate process, since model_accuracy.py imports this module.
     log = work / "model_accuracy.log"
     status = run([sys.executable, "scripts/model_accuracy.py", "--out", str(out), "--work", str(work),
@@ -1459,16 +1459,33 @@ def write_handoff(arguments, levels, out, work):
     if status != 0:
         failure = [line for line in log.read_text().splitlines() if line.startswith("MODEL ACCURACY FAIL")]
         raise HandoffError(f"model accuracy failed ({failure[0] if failure else status}); see {shown(log)}")
-    summary += [line for line in log.read_text().splitlines() if line.startswith("top model vs netlist")]
+    summary += [line for line in log.read_text().splitlines() if line.startswith(("top view", "top model vs netlist"))]
+
+    # The pin notes and out_status[7] held against the views as written
+    netlist = ROOT / BUILDS[TOP] / "6_final.v"
     driver = None
     for corner in CORNERS:
-        driver = check_status_bit(out / TOP / f"{TOP}_{corner}.lib", ROOT / BUILDS[TOP] / "6_final.v")
+        for test in (False, True):
+            for early in ("", "_early"):
+                lib = out / TOP / f"{TOP}_{'test_' if test else ''}{corner}{early}.lib"
+                if not lib.is_file():
+                    raise HandoffError(f"model accuracy wrote no {shown(lib)}")
+                pin_notes(TOP, lib, netlist, test_view=test)
+                driver = check_status_bit(lib, netlist)
     summary.append("out_status[7] " + ("tied low, without an arc" if driver == "tie" else
                                        "driven by a port buffer, timed from clk like out_status[6]") + " in every view")
     database = "" if BUILDS[TOP] == BASE_TOP_BUILD else f" of {BUILDS[TOP]}/6_final.odb"
-    manifest = [(name, f"scripts/model_accuracy.py, merged from scripts/model_slews.tcl models{database}, pin notes "
-                       "by handoff.py") if re.fullmatch(rf"{TOP}_(slow|typ|fast)\.lib", name) else (name, stage)
-                for name, stage in manifest]
+    listed = []
+    for name, stage in manifest:
+        view = re.fullmatch(rf"{TOP}_(test_)?(slow|typ|fast)\.lib", name)
+        if not view:
+            listed.append((name, stage))
+            continue
+        source = "a scripts/model_slews.tcl model" if view.group(1) else "scripts/model_slews.tcl models"
+        for written in (name, name.replace(".lib", "_early.lib")):
+            listed.append((written, f"scripts/model_accuracy.py, from {source}{database} with the derate and early "
+                                    "arcs of the same session, pin notes by handoff.py"))
+    manifest = listed
     write_manifest(out / TOP, TOP, manifest, notes)
 
     summary += write_model_report(model, flat, timing / "model_vs_flat.rpt")

@@ -19,7 +19,7 @@ set corner $::env(ACCURACY_CORNER)
 set top    hop_estimator
 set side   [dict get {slow max fast min} $corner]
 set out    [open $::env(ACCURACY_OUT) w]
-if {$view ni {netlist model}} {
+if {$view ni {netlist model late}} {
   stop "unknown view $view"
 }
 puts $out "# view $view corner $corner"
@@ -37,6 +37,11 @@ if {$view eq "netlist"} {
   read_verilog $::env(ACCURACY_NETLIST)
   link_design $top
   read_spef $::env(ACCURACY_SPEF)
+} elseif {$view eq "model"} {
+  read_liberty -max $::env(ACCURACY_TOP_LIB)
+  read_liberty -min $::env(ACCURACY_TOP_EARLY_LIB)
+  read_verilog $::env(ACCURACY_WRAPPER)
+  link_design ${top}_wrapper
 } else {
   read_liberty $::env(ACCURACY_TOP_LIB)
   read_verilog $::env(ACCURACY_WRAPPER)
