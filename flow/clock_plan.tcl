@@ -90,6 +90,27 @@ proc buffer_chain {prefix master corners spacing input} {
   return $net
 }
 
+# The tree builder can split a clock gate's registers over a clone of the
+# gate, and leave the clone's clock pin open: five threshold registers had
+# no clock (run 31). Each such clone joins its original's clock net.
+proc connect_cloned_gates {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ne "NULL"} {
+      continue
+    }
+    if {![regexp {^clone_\d+_(.+)$} [$inst getName] match original_name]} {
+      utl::error FLW 82 "clock gate [$inst getName] has no clock and is no clone"
+    }
+    set original [$block findInst $original_name]
+    if {$original eq "NULL" || [[$original findITerm CLK] getNet] eq "NULL"} {
+      utl::error FLW 83 "clock gate [$inst getName] has no clock, nor has its original"
+    }
+    [$inst findITerm CLK] connect [[$original findITerm CLK] getNet]
+    puts "Connected the clock pin of [$inst getName] to [[[$original findITerm CLK] getNet] getName]"
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Sinks
 # -----------------------------------------------------------------------------
@@ -228,16 +249,6 @@ if {[llength $spread_gates]} {
   legalize
 }
 
-# repair_design splits a gate's output over the fanout limit by cloning
-# the gate, and leaves the clone's clock pin open: five threshold
-# registers had no clock in run 31. Such a clone joins the clock here.
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq "NULL"} {
-    [$inst findITerm CLK] connect $clk_net
-    puts "Connected the clock pin of [$inst getName]"
-  }
-}
-
 # -----------------------------------------------------------------------------
 # Trunk and branches
 # -----------------------------------------------------------------------------
@@ -324,6 +335,7 @@ clock_tree_synthesis -clk_nets [join $leaf_nets " "] -sink_clustering_enable \
   -distance_between_buffers $cts_buffer_distance -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -repair_clock_nets -apply_ndr none {*}$cts_extra_arguments
 
+connect_cloned_gates
 split_clock_fanout $clock_max_loads
 legalize
 

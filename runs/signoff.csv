@@ -2,19 +2,19 @@ name,figure,value
 correlator,bench_correction_latency_cycles,552
 correlator,bench_cycles,36067
 correlator,bench_hop_cycles,4272
-correlator,cell_area_um2,385337
+correlator,cell_area_um2,381117
 correlator,core_area_um2,1.02798e+06
 correlator,die_area_um2,1.053e+06
 correlator,excepted_endpoints,4
 correlator,exceptions,6
-correlator,hold_slack_ns,0.030484
+correlator,hold_slack_ns,0.032119
 correlator,max_delays_ns,8.7
 correlator,period_ns,8.7
-correlator,power_mw,21.7172
-correlator,setup_slack_ns,0.552748
-correlator,synth_cells,23056
-correlator,timed_endpoints,13558
-correlator,wire_length_um,1.06334e+06
+correlator,power_mw,18.7613
+correlator,setup_slack_ns,0.573584
+correlator,synth_cells,23396
+correlator,timed_endpoints,13576
+correlator,wire_length_um,1.11217e+06
 hop_estimator,bench_correction_latency_cycles,552
 hop_estimator,bench_cycles,36067
 hop_estimator,bench_hop_cycles,4272
