@@ -149,3 +149,39 @@ are listed below in the same form. Release 1.2 carries the fixes.
                    the first dwell is lost when the second's word        with the replaced word's, and the interface says     with out_ready low, a clip only in the
                    replaces it.                                          that clipped then covers both windows.               first), seen to fail with the OR removed
    ====  ========  ====================================================  ===================================================  ==========================================
+
+5. Findings on the release 1.3 power recovery
+=============================================
+
+The plan of the power recovery (specification, section 12) was reviewed once,
+against release 1.2's documents and run 28's figures. The five findings are
+listed below in the same form. Release 1.3 carries the fixes.
+
+.. table:: Power recovery findings
+
+   ====  ========  ====================================================  ===================================================  ==========================================
+   id    severity  failing case                                          fix                                                  covered by
+   ====  ========  ====================================================  ===================================================  ==========================================
+   P1    high      The top's tree balanced at CTS with the routed trim   The top's tree keeps its CTS balance to the          run 30 (the trim's group targets at CTS:
+                   dropped: run 16 left the top's registers 0.25 ns      partition latency budget and the routed trim as      552 pads, insertion 5.29 ns, setup
+                   and its SRAMs 0.9 ns ahead of the partitions on       its correction. Group targets set at CTS on          -1.638 ns, rejected); targets script
+                   estimates alone, so skew, the SRAMs' 0.20 ns lead     estimates were tried and rejected. Clock levers      and flat timing on the routed top of
+                   and the partition latencies break once routed.        were accepted only on routed, extracted skew,        run 32; pads, hold buffers and clock
+                                                                         latency spread, SRAM read slack and hold share.      power against run 28 in run 32
+   P2    high      Levers judged with the 1.2 activity miss the nets     make power-report simulates the fixed workload on    run 30 (baseline and each lever at its
+                   that new gates create, and at placement the clock     the stage's own netlist. The baseline is the         stage), the sign-off power of run 32
+                   is ideal, so the clock levers show nothing.           merged head built with no lever. Logic levers are
+                                                                         judged at placement, clock levers after CTS and
+                                                                         hold repair, and all on the routed database.
+   P3    medium    The sign-off figure counts four copies of             make power-copies signs off the partition's power    run 32 and the README's power table
+                   correlator_0, which carries the signal peaks, and     with each copy named and reports the sum beside
+                   the two-hop dwell makes once-a-dwell savings as       the sign-off figure. No lever of 1.3 depends on
+                   large as they can be.                                 the dwell length (section 12.3).
+   P4    medium    Clock leaves packed to eight loads get an antenna     Leaf clusters of at most seven sinks. Branch nets    sign-off electrical items of both levels
+                   diode after routing and hold nine, which fails the    of eight are kept and reported, and none of them     and make checks clock-fanout (loads and
+                   electrical check.                                     got a diode.                                         diodes on each clock net), run 32
+   P5    medium    Downsizing by the top's own timing slows the          Downsizing was not taken: the partition's repair     flat timing across both levels, func and
+                   corridor repeaters and partition-pin drivers, where   buffers draw 0.185 mW of internal power, so the      shift, both corners, every port budget,
+                   the partition's model claims slack that flat timing   lever could not pay (run 30). No cell was resized    run 32
+                   does not have.                                        by the top's own timing for power.
+   ====  ========  ====================================================  ===================================================  ==========================================

@@ -162,6 +162,52 @@ close $report
 puts "Hold mending: $count buffers, [dict size $remaining] endpoints still short of hold"
 
 # -----------------------------------------------------------------------------
+# SRAM input diodes
+# -----------------------------------------------------------------------------
+# The stricter antenna deck counts no driver that only a higher metal
+# joins, and found the gates behind the sample-buffer SRAMs' A_DIN[5] over
+# its limit where check_antennas and sign-off passed (run 31). Each SRAM
+# input that a logic cell drives gets a diode beside its pin, outside the
+# macro's halo.
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set dbu [$block getDbUnitsPerMicron]
+set sram_diodes 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set halo [expr {round(2 * $macro_halo * $dbu)}]
+    if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+      set y [expr {[$macro_box yMin] - $halo}]
+    } else {
+      set y [expr {[$macro_box yMax] + $halo}]
+    }
+    set cell [odb::dbInst_create $block $diode_master "sram_diode_$sram_diodes"]
+    [$cell findITerm A] connect $net
+    $cell setLocation [$pin_box xMin] $y
+    $cell setPlacementStatus PLACED
+    incr sram_diodes
+  }
+}
+puts "SRAM input diodes: $sram_diodes"
+
+# -----------------------------------------------------------------------------
 # Placement and routing of the new cells
 # -----------------------------------------------------------------------------
 legalize
@@ -185,6 +231,15 @@ puts "Hold mending: $touched nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_hold_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
+# The ECO's last route can leave a net over the antenna ratio (in_data[16]
+# at 272 against 200 in run 31), so diodes are added here again, up to
+# three rounds.
+set antenna_round 0
+while {[check_antennas -report_file $reports/eco_hold_antennas_round$antenna_round.rpt] && $antenna_round < 3} {
+  incr antenna_round
+  repair_antennas $antenna_diode -iterations 5 -ratio_margin [expr {10 + 10 * $antenna_round}]
+  detailed_route -output_drc $reports/eco_hold_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+}
 check_antennas -report_file $reports/eco_hold_antennas.rpt
 filler_placement $fill_cells
 global_connect
