@@ -48,6 +48,7 @@ test-early:
 include checks.mk
 include handoff.mk
 include trial.mk
+include power.mk
 
 # Run with -k, so that one failing check does not hide the others
 checks: flat-timing scan-shift reset-xsim targets antenna-strict partition-antennas supply-sources \

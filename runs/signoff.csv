@@ -18,16 +18,16 @@ correlator,wire_length_um,1.11217e+06
 hop_estimator,bench_correction_latency_cycles,552
 hop_estimator,bench_cycles,36067
 hop_estimator,bench_hop_cycles,4272
-hop_estimator,cell_area_um2,486435
+hop_estimator,cell_area_um2,486740
 hop_estimator,core_area_um2,5.80521e+06
 hop_estimator,die_area_um2,5.86756e+06
 hop_estimator,excepted_endpoints,12
 hop_estimator,exceptions,6
-hop_estimator,hold_slack_ns,0.071178
+hop_estimator,hold_slack_ns,0.066306
 hop_estimator,max_delays_ns,8.7
 hop_estimator,period_ns,8.7
-hop_estimator,power_mw,84.7875
-hop_estimator,setup_slack_ns,0.458674
+hop_estimator,power_mw,84.7803
+hop_estimator,setup_slack_ns,0.465113
 hop_estimator,synth_cells,20693
 hop_estimator,timed_endpoints,19278
-hop_estimator,wire_length_um,2.44167e+06
+hop_estimator,wire_length_um,2.44062e+06

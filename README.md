@@ -233,6 +233,7 @@ SG13G2 kit in `$PDK_ROOT` and the flow platform files in `$FLOW_HOME`.
 | `make handoff-sdc-check` | times each hand-off SDC file in plain OpenSTA with the hand-off views alone, against the sign-off slack (also part of `make handoff`) |
 | `make checks` | flat timing, scan shift, four-state reset simulation, the antenna checks at the partition edge, the supply feed points and current density, the chip-level trial and the targets that signoff does not measure |
 | `make checks-clipped` | `make checks` on the ECO'd top of release 1.2 (build/hop_estimator_clipped, sign-off run hop_estimator_clipped), with the patched RTL of `make eco-src`, into build/checks_clipped |
+| `make power-report LEVEL=correlator\|hop_estimator STAGE=place\|cts\|final` | the workload's power at the typical corner on that stage's database, simulated on its own netlist: totals, groups, RTL units, every clock gate with its enable duty, and for the top each partition copy with its own activity, in build/power/LEVEL_STAGE; `POWER_BUILD=build/NAME` reads the levels from another build folder |
 | `make chip-trial` | joins and routes two copies of the top's abstract in a trial chip (`TRIAL_LEF` names another abstract) |
 | `make current-density` | the DC current density of both levels' supply wires and vias against the technology LEF, from sign-off's IR step |
 | `make cases` | regenerates tests/cases from the reference model |
