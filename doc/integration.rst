@@ -18,8 +18,12 @@ run table, unless another run is named. Release 1.1 (runs 24 and 26) changed
 the supply straps, the views and the constraint files, and left the logic and
 its timing as they were. Release 1.2 (runs 27 and 28) adds the clip flag on
 out_status[7] by an ECO on the routed top of release 1.1 (specification,
-section 11). The outline, pins, supply straps and partition are unchanged, and
-the top's views are written from the ECO'd top.
+section 11). Release 1.3 (runs 30 to 32) rebuilds both levels from RTL with
+the function of 1.2 and draws 84.8 mW at the workload instead of 97.1 mW
+(specification, section 12). The outline, pins, supply straps, ports and
+timing budgets at the block's edge are unchanged, and the views of both levels
+are written anew. The top's views now come as a late and an early file for
+each corner (section 6.1).
 
 2. Placement at the chip level
 ==============================
@@ -83,43 +87,44 @@ in this way and passes check_power_grid and routing.
    quantity                              value               source
    ====================================  ==================  ==================
    supply voltage                        1.20 V typical
-   power at the workload                 97.1 mW             sign-off power
-   of which partitions and SRAMs         89.2 mW             sign-off power
-   supply current at the workload        80.9 mA             current density
-   largest current at one strap end      3.01 mA             current density
-   static IR drop, top grid              0.50% (5.95 mV)     sign-off ir
-   static IR drop, inside a partition    0.05% (0.58 mV)     sign-off ir
+   power at the workload                 84.8 mW             sign-off power
+   of which partitions and SRAMs         77.4 mW             sign-off power
+   supply current at the workload        70.6 mA             current density
+   largest current at one strap end      2.60 mA             current density
+   static IR drop, top grid              0.43% (5.15 mV)     sign-off ir
+   static IR drop, inside a partition    0.13% (1.54 mV)     sign-off ir
    ====================================  ==================  ==================
 
 Power is that of the sign-off workload (the bench's workload test, 313.8 us)
-at the typical corner, and the figures are those of run 26. The top's drop is
+at the typical corner, and the figures are those of release 1.3 (run 32).
+Release 1.2 drew 97.1 mW and 80.9 mA. The top's drop is
 computed with each net fed at the west and east ends of its 20 straps, 1 um
 inside the outline. Its worst point is correlator_1's supply pin at (1,500.6,
 833.6) um for VDD and correlator_2's at (2,263.0, 833.3) um for VSS, in the
 middle of the die. A partition's drop is computed with each net fed where the
 top's TopMetal2 straps via down onto its TopMetal1 pins (170 VDD and 180 VSS
 points, the same in all four placements), and its worst point is a Metal1
-rail at (124.8, 313.7) um in the partition's own coordinates. The block's static IR-drop limit
+rail near the partition's west edge. The block's static IR-drop limit
 of 3% a rail is split into 1.0% for the top's grid and 2.0% inside a
-partition. The two levels use at most 0.55% together, so the chip's grid may
-drop up to 2.45% of the supply on the way to the strap ends and keep the
+partition. The two levels use at most 0.56% together, so the chip's grid may
+drop up to 2.44% of the supply on the way to the strap ends and keep the
 total within 3%. The current that each strap end carries is given below,
 and build/checks/current_density/report.txt lists it end by end.
 
-.. table:: Current at the strap ends, run 26
+.. table:: Current at the strap ends, run 32
 
    ====  ====  ====  ============  ============  ============
    net   end   ends  smallest      largest       total
    ====  ====  ====  ============  ============  ============
-   VDD   west  20    1.08 mA       3.01 mA       42.3 mA
-   VDD   east  20    1.21 mA       2.69 mA       38.7 mA
-   VSS   west  20    1.05 mA       2.92 mA       43.4 mA
-   VSS   east  20    0.99 mA       2.53 mA       37.6 mA
+   VDD   west  20    1.00 mA       2.60 mA       37.1 mA
+   VDD   east  20    1.05 mA       2.36 mA       33.5 mA
+   VSS   west  20    0.99 mA       2.52 mA       38.0 mA
+   VSS   east  20    0.88 mA       2.22 mA       32.6 mA
    ====  ====  ====  ============  ============  ============
 
-Every supply wire and via carries at most 32% of the DC
+Every supply wire and via carries at most 26% of the DC
 current density that the kit's technology LEF allows (Metal1 inside a cell's
-own pin), and TopMetal2 at most 5%.
+own pin), and TopMetal2 at most 4%.
 
 5. Clock
 ========
@@ -249,14 +254,16 @@ partition views at its own ports, with the pair read as above
 (build/handoff/timing/top_model_vs_netlist.rpt). ``make handoff`` fails where
 the views claim more than 0.015 ns of slack that the netlist does not have.
 With the derate and both arcs in place they differ from the netlist by about
-0.010 ns at most, which comes from the writer's pin model, since it lumps each
-pin's wire into the pin's capacitance. The table below gives the largest
-difference in each class on the baseline build of release 1.3 (commit
-015acd5), for the view as ``make handoff`` wrote it up to release 1.2 (one file,
-without the derate) and for the hand-off pair. That build has five registers
-without a clock, behind a copy of a clock gate that has no clock input, so
-``make handoff`` stops at its flat clock check. The figures were taken with
-that check set aside, and none of them depends on it.
+0.012 ns at most, which comes from the writer's pin model, since it lumps each
+pin's wire into the pin's capacitance. On the release build (run 32) the pair
+differs from the netlist by -0.032 to +0.011 ns at setup and -0.005 to
++0.012 ns at hold. The table below gives the largest difference in each
+class on the baseline build of run 30 (commit 015acd5), for the view as
+``make handoff`` wrote it up to release 1.2 (one file, without the derate) and
+for the hand-off pair. That build had five registers without a clock, behind
+a clone of a clock gate with an open clock pin (run 31), so its figures were
+taken with the hand-off's flat clock check set aside. None of them depends on
+that check.
 
 .. table:: The top's functional view against its netlist, model slack less netlist slack (ns)
 
@@ -277,8 +284,8 @@ Read alone, the late view still overstates the hold slack of in_ready by
 1.103 ns at the fast corner, since its arc follows the longest path.
 
 A chip-level path timed with the top's views must keep the margin below. For
-rst_n and scan_in the margin adds the partition model's error on the same
-build (0.158 and 0.309 ns at setup, 0.021 ns at hold on scan_in), since those
+rst_n and scan_in the margin adds the partition model's error on the release
+build (0.266 and 0.489 ns at setup, 0.037 ns at hold on scan_in), since those
 paths enter a partition. A path with less than its margin must be timed with
 the netlists and SPEF of both levels.
 
@@ -291,8 +298,8 @@ the netlists and SPEF of both levels.
    in_ready                             0          0.01 ns
    out_ready                            0.01 ns    0
    out_valid, out_data, out_status      0          0.01 ns
-   rst_n                                0.17 ns    none
-   scan_in                              0.32 ns    0.03 ns
+   rst_n                                0.28 ns    none
+   scan_in                              0.50 ns    0.05 ns
    scan_out                             0          0.01 ns
    ===================================  =========  =========
 
@@ -408,9 +415,9 @@ that the chip's own checks can cover them.
   rst_n and scan_in, which keep the margins of section 6.1. The top's test
   views were not compared with the netlist.
 - Timed with the partition's model instead of flat, the top's boundary paths
-  read up to 0.309 ns more setup slack and within 0.047 ns of the flat hold
-  slack on the baseline build of release 1.3
-  (build/handoff/timing/model_vs_flat.rpt). The block was signed off flat as
+  read up to 0.489 ns more setup slack and within 0.061 ns of the flat hold
+  slack on the release build of 1.3 (run 32,
+  build/handoff/timing/model_vs_flat.rpt). The block was signed off flat as
   well as on the model.
 - The typical corner is used only for power and the typical Liberty view. The
   block is signed off at the slow and fast corners.

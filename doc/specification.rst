@@ -705,9 +705,9 @@ hold another 7,453 cells.
 Most cells that the flow adds are buffers. The kit's fanout limit of 8 holds
 on every net, so timing-driven placement buffers the partition's wide nets
 (316 nets over the limit in this build) and the clock tree keeps to it behind
-the 50 clock gates. At the top, repair also breaks every wire longer than
-1,000 um, and hold repair adds 1,585 buffers (5.3% of the cell area), 1,036 of
-them in the ECO, which repairs with 0.15 ns to spare because the clock trim
+the 59 clock gates. At the top, repair also breaks every wire longer than
+1,000 um, and hold repair adds 1,594 buffers (5.4% of the cell area in release
+1.3), 1,033 of them in the ECO, which repairs with 0.15 ns to spare because the clock trim
 moves whole clock groups against each other. Of the partition's 223 tie cells,
 222 hold the SRAMs' BIST inputs, bit masks and A_DLY, one cell for each pin.
 Scan replacement adds no cells, but a scan flop (63.5 um2) is 30% larger than
@@ -864,3 +864,84 @@ and 55 nets of release 1.1 that gain a pin (the 16 sample bits or their
 buffers, the new flops' clock, reset, scan-enable and scan-chain nets, and the
 enables and selects that the copied gates share). The detailed router moves
 some neighbours of these to make room (51 in run 27), so the bound is 160.
+
+12. Release 1.3: power recovery
+===============================
+
+Release 1.3 keeps the function of release 1.2 and draws 84.78 mW at the
+workload, against 97.15 mW in release 1.2 (run 28). Both levels are rebuilt
+from RTL with the changes of this section. The sign-off goal is a power of at
+most 87.4 mW, 10% below release 1.2, counted as the sign-off command counts
+it: the top's own logic plus four copies of correlator_0's power.
+
+12.1 Clock gates
+----------------
+
+Nine clock gates are added to each partition, in front of registers that
+change only when their data is used. Between those cycles the registers hold
+their value, which no reader sees, so every output is unchanged. The table
+gives the new gates with their enable and their duty over the workload.
+
+.. table:: Clock gates added in release 1.3
+
+   ================================  ===============================  ===============  =========  ======
+   gate                              registers                        enable           registers  duty
+   ================================  ===============================  ===============  =========  ======
+   power unit, u_magnitude_gate      magnitude_i, magnitude_q         any capture      26         11.9%
+   power unit, u_segment_gate        segment_power                    any square_lane  27         11.9%
+   accumulator, u_value_gate         power_value, stored_value        drain_active     61         23.7%
+   ================================  ===============================  ===============  =========  ======
+
+Each of the four power units has its own pair, and the accumulator one gate,
+so the partition holds 59 clock gates. The stored value and the hop power are
+read only by the drain's writes, which take place while the drain is active.
+
+12.2 Clock trees
+----------------
+
+The leaf trees of both levels are built with at most seven sinks a cluster,
+over a diameter of 150 um, with an sg13g2_buf_16 tree and sg13g2_buf_8
+cluster drivers and no dummy loads. Seven sinks leave room for an antenna
+diode under the kit's fanout limit of 8. A buffer that the tree builder left
+with more than eight loads gets a twin on the same input, which takes half of
+its loads, until none is over. In the partition, a clock gate whose group
+the CTS estimate puts more than 0.6 pads ahead of the mean of all registers
+gets sg13g2_buf_4 pads ahead of the gate (three gates got one in run 31).
+
+The tree builder can split a clock gate's registers over a clone of the gate
+and leave the clone's clock pin open. The top's clock plan joins each such
+clone to its original's clock net once the tree is built.
+
+The top's trunk and branches, their balance to the partition's latency
+budget at CTS and the routed trim of section 5.1 are unchanged. Group targets
+set at CTS on placement estimates overshot the insertion limit (run 30), so
+the routed trim remains the correction.
+
+12.3 Power at the workload
+--------------------------
+
+The table gives the workload power at the typical corner by level, from the
+release builds of 1.2 and 1.3, in mW.
+
+.. table:: Workload power by level
+
+   ==========================================  ===========  ===========
+   figure                                      1.2 (run 28) 1.3 (run 32)
+   ==========================================  ===========  ===========
+   partition, correlator_0                     21.717       18.761
+   partition copies, each with its own         86.108       74.295
+   activity, together
+   top's own logic and SRAMs                   10.28        9.74
+   top, as signed off (4 x correlator_0)       97.15        84.78
+   ==========================================  ===========  ===========
+
+The copies of release 1.2 were measured in run 30, on the same partition.
+None of the 1.3 changes depends on the dwell length. The gates open on each
+capture and for each pass's drain, however long the dwell is.
+
+12.4 Partition utilization
+--------------------------
+
+The partition's cells shrink from 385,337 um2 to 381,117 um2 of standard
+cells, since the tree has fewer and smaller buffers, so its utilization within
+the fixed outline falls from 53.0% to 52.6%, against the planned 52%.

@@ -56,4 +56,8 @@ that of the detailed router. A dash marks a figure that the stage does not give.
    27   clipped top    sign-off   +0.122    -         +0.107     0         0    SIGNOFF PASS, 154 nets rerouted
    28   all three      sign-off   +0.122    -         +0.030     0         0    release 1.2, --release PASS
    29   hop_estimator  mutants    -         -         -          -         -    seed-2 draw 27 of 30, 17 of 20
+   30   both           power      -         -         -          -         -    baseline 97.34 mW, levers by stage
+   30   hop_estimator  tree       -1.638    -5.219    +0.064     -         -    group targets at CTS, 552 pads
+   31   correlator     sign-off   +0.574    -         +0.032     0         0    SIGNOFF PASS, 18.761 mW
+   31   hop_estimator  sign-off   +0.465    -         +0.066     0         0    SIGNOFF PASS, 84.78 mW
    ===  =============  =========  ========  ========  =========  ========  ===  ===================================

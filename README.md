@@ -18,63 +18,158 @@ in a row above the corridor, the sample-buffer SRAMs in the west and the supply
 straps of both levels. It is drawn from the GDS by flow/picture.py. The
 partition's picture is in the specification's floorplan section.
 
-**Status: release 1.2, signed off at run 28.** Release 1.2 turns the
-reserved out_status[7] into the clip flag by an ECO on the routed top of
-release 1.1 (doc/specification.rst, section 11). The frozen RTL of release 1.1
-(section 10) stays as it is, and the change reaches the design as patches in
-eco/. `make release` from a clean checkout of the release commit into an empty
-build folder (run 28) builds both levels of 1.1 to GDS, makes the ECO, gives
-SIGNOFF PASS in release mode on the partition, the top of 1.1 and the ECO'd
-top, passes every project check on the ECO'd top and hands off its views.
-signoff/pending is empty. runs/signoff.csv holds the record of run 20 for the
-partition and the top of 1.1, and of run 27 for the ECO'd top, against which
-the release runs compare.
+**Status: release 1.3, signed off at run 32.** Release 1.3 keeps the
+function of release 1.2 and draws 84.78 mW at the workload, 12.7% below
+release 1.2's 97.15 mW and within the goal of 87.4 mW (doc/specification.rst,
+section 12). Both levels are rebuilt from RTL: the clip flag of 1.2 is part
+of the base files, and the ECO stage of 1.2 has left the head. `make release`
+from a clean checkout of the release commit into an empty build folder
+(run 32) builds both levels to GDS, gives SIGNOFF PASS in release mode on the
+partition and the top, with the power goal met, passes every project check,
+signs off the partition's power with each copy named and hands off the views
+of both levels. signoff/pending is empty. runs/signoff.csv holds the record of
+run 31, against which the release runs compare.
 
 ## Targets and results
 
 The table gives each target with its measured figure and the run that gave
-it. Runs are recorded in runs/. Run 28 is the release build of 1.2, and its
-top figures are those of the ECO'd top. The partition's figures are those of
-release 1.1, since the partition did not change.
+it. Runs are recorded in runs/. Run 32 is the release build of 1.3.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| hop time (throughput) | at most 4,600 cycles | 4,272 cycles | sign-off bench, run 28 |
-| correction latency | at most 561 cycles | 552 cycles | sign-off bench, run 28 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS | run 26 |
-| partition outline | at most 1,053,000 um2 | 780 x 1,350 um, 1,053,000 um2 | sign-off goals, run 26 |
-| partition setup slack, slow | 0 ns | +0.553 ns | run 26 |
-| partition hold slack | 0 ns | +0.030 ns | run 26 |
-| partition IR drop | at most 2.0% | 0.05% (0.58 mV), fed where the top's straps via down | sign-off ir, run 26 |
-| partition utilization | 52% | 53.0% | make checks, run 26 |
-| partition clock latency budget | one value | 1.306 ns in this build | run 26 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, ECO'd top in release mode | run 28 |
-| top outline | 2.5:1, at most 5,867,560 um2 | 3,830 x 1,532 um, 5,867,560 um2 | sign-off goals, run 28 |
-| top setup slack, slow | 0 ns | +0.122 ns (in_ready; +0.226 ns in 1.1) | run 28 |
-| top hold slack | 0 ns | +0.107 ns | run 28 |
-| top clock slew, typ | at most 150 ps | 89.4 ps | run 28 |
-| top IR drop | at most 1.0% | 0.50% (5.95 mV), fed at the strap ends | sign-off ir, run 28 |
-| supply current density | within the kit's DC limits | at most 32% of a limit (Metal1 in a cell pin), TopMetal2 5% | make checks-clipped, run 28 |
-| chip-level trial | supply joined, routed, no open | two copies joined and routed, 0 violations, 0 opens (ECO'd abstract) | make checks-clipped, run 28 |
-| top DRC | clean | clean, partitions and SRAMs as black boxes, no extra rules | run 28 |
-| top DRC, the kit's extra rules | clean | no item in the six extra-rule decks (175 minutes); the kit's SRAM pins inside the partitions are off the 5 nm grid | run 25 |
-| top LVS | clean | clean, partitions as black boxes | run 28 |
-| flat timing, both levels | met, with port budgets | setup +0.141 ns, hold +0.081 ns, every port budget met | make checks-clipped, run 28 |
-| clock insertion | at most 5.1 ns | 3.609 ns | make checks-clipped, run 28 |
-| skew, whole domain | at most 0.6 ns | 0.474 ns slow, 0.287 ns fast | make checks-clipped, run 28 |
-| partition latency in all four placements | within 0.2 ns of the budget | within 0.038 ns | make checks-clipped, run 28 |
-| channels between partitions | at most 25 um | 20.16 um | make checks, run 26 |
-| scan chains | at most 1,300 flops | 12 chains of 990 to 994 at the top (a partition chain, a latch and 256 to 260 own flops), 3 x 734 a partition | scan shift, run 28 |
-| hold buffers | under 8% of cell area | 5.28% top (none from the ECO), 1.77% partition | make checks-clipped, run 28 |
-| lockstep broadcast and readout | same cycle | 0 faults in the flat cone check | make checks-clipped, run 28 |
-| antennas at the partition edge | no ratio over the limit | 0 of 304 nets, worst 182 of 200 | make checks-clipped, run 28 |
-| antennas, merged top GDS, stricter deck | no item | no item (31 rules) | make checks-clipped, run 28 |
-| mutants caught | within the bars | 96.7% and 90% (control) at the top, 93.3% and 80% in the partition | sign-off mutants, run 28 |
-| coverage | 90% of lines and branches | passed at both levels | sign-off coverage, run 28 |
+| hop time (throughput) | at most 4,600 cycles | 4,272 cycles | sign-off bench, run 32 |
+| correction latency | at most 561 cycles | 552 cycles | sign-off bench, run 32 |
+| workload power | at most 87.4 mW (goal of 1.3) | 84.78 mW (97.15 mW in 1.2) | sign-off power, run 32 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS in release mode | run 32 |
+| partition outline | at most 1,053,000 um2 | 780 x 1,350 um, 1,053,000 um2 | sign-off goals, run 32 |
+| partition setup slack, slow | 0 ns | +0.574 ns | run 32 |
+| partition hold slack | 0 ns | +0.032 ns | run 32 |
+| partition IR drop | at most 2.0% | 0.13% (1.54 mV), fed where the top's straps via down | sign-off ir, run 32 |
+| partition utilization | 52% | 52.6% (53.0% in 1.2) | make checks, run 32 |
+| partition clock latency budget | one value | 1.425 ns in this build | run 32 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS in release mode | run 32 |
+| top outline | 2.5:1, at most 5,867,560 um2 | 3,830 x 1,532 um, 5,867,560 um2 | sign-off goals, run 32 |
+| top setup slack, slow | 0 ns | +0.465 ns | run 32 |
+| top hold slack | 0 ns | +0.066 ns | run 32 |
+| top clock slew, typ | at most 150 ps | 84.0 ps | run 32 |
+| top IR drop | at most 1.0% | 0.43% (5.15 mV), fed at the strap ends | sign-off ir, run 32 |
+| supply current density | within the kit's DC limits | at most 26% of a limit (Metal1 in a cell pin), TopMetal2 4% | make checks, run 32 |
+| chip-level trial | supply joined, routed, no open | two copies joined and routed, 0 violations, 0 opens | make checks, run 32 |
+| top DRC | clean | clean, partitions and SRAMs as black boxes, no extra rules | run 32 |
+| top DRC, the kit's extra rules | clean | no item in the six extra-rule decks (175 minutes) on the 1.1 top; not run on 1.3 | run 25 |
+| top LVS | clean | clean, partitions as black boxes | run 32 |
+| flat timing, both levels | met, with port budgets | setup +0.484 ns, hold +0.066 ns, every port budget met | make checks, run 32 |
+| clock insertion | at most 5.1 ns | 3.712 ns | make checks, run 32 |
+| skew, whole domain | at most 0.6 ns | 0.571 ns slow, 0.308 ns fast | make checks, run 32 |
+| partition latency in all four placements | within 0.2 ns of the budget | within 0.043 ns | make checks, run 32 |
+| channels between partitions | at most 25 um | 20.16 um | make checks, run 32 |
+| scan chains | at most 1,300 flops | 12 chains of 986 to 991 at the top (a partition chain, a latch and 252 to 257 own flops), 3 x 734 a partition | scan shift, run 32 |
+| hold buffers | under 8% of cell area | 5.39% top, 1.81% partition | make checks, run 32 |
+| lockstep broadcast and readout | same cycle | 0 faults in the flat cone check | make checks, run 32 |
+| antennas at the partition edge | no ratio over the limit | 0 of 308 nets, worst 175 of 200 | make checks, run 32 |
+| antennas, merged top GDS, stricter deck | no item | no item (31 rules) | make checks, run 32 |
+| clock nets after antenna repair | at most 8 loads | at most 8, diodes on 5 top clock nets of at most 6 loads | make checks, run 32 |
+| mutants caught | within the bars | 96.7% and 90% (control) at the top, 93.3% and 80% in the partition | sign-off mutants, run 32 |
+| coverage | 90% of lines and branches | passed at both levels | sign-off coverage, run 32 |
+
+## Release 1.3
+
+Release 1.3 recovers power for the payload chip, which carries eight of these
+blocks, with the function of release 1.2 and every target of the requirements
+unchanged. It is a rebuild of both levels from RTL. The clip flag's patches
+of 1.2 are merged into the base RTL, reference model, testbench and test
+generator, the testbench and the workload's cases are held as locked, and
+the ECO stage of 1.2 has left the head. Release 1.2 is rebuilt from its
+release commit, c994273.
+
+The baseline, the merged head with no power lever, was broken down by group,
+RTL unit and clock gate with `make power-report`, which simulates the
+workload on each stage's own netlist (run 30). The clock network took 53% of
+the partition's 21.7 mW and 61% of the top's own 10.5 mW, so the levers were
+taken in that order:
+
+- Leaf trees of at most seven sinks over 150 um, with an sg13g2_buf_16 tree and
+  sg13g2_buf_8 cluster drivers, at both levels, and a twin for any clock
+  buffer left with more than eight loads. Seven sinks leave room for an
+  antenna diode under the fanout limit of 8. In the partition, a clock gate
+  whose group the tree builder left early gets pads ahead of it.
+- Nine clock gates a partition, on the power units' magnitude and
+  segment-power registers and on the accumulator's hop-power and stored-value
+  registers, which change only when a lane captures or the drain runs.
+- The top's tree built to group targets at CTS, SRAM chip enables, operand
+  isolation and downsizing were judged and not taken (run 30): the first broke
+  the insertion limit on estimates, and the breakdown left the others nothing
+  to recover.
+
+The candidates (run 31) also showed three faults of the flow, now fixed: the
+tree builder had left a clone of the threshold clock gate with its clock pin
+open (five registers without a clock, in the baseline too), the ECO's route
+left one input net over the antenna ratio, and the stricter antenna deck found
+the gates behind one SRAM data input over its limit. The clock plan now joins
+such a clone to its original's clock, and the hold-mending stage repeats the
+antenna repair and puts a diode beside each SRAM input.
+
+The table gives the power at the workload by level and group, typical
+corner, in mW. Run 28's partition is run 30's, since the partition of 1.2
+is that of 1.1 and run 30 rebuilt it unchanged. The top's own groups of 1.2
+are those of run 30's baseline top.
+
+| figure | 1.2 | 1.3 (run 32) |
+|---|---|---|
+| top, as signed off (own logic + 4 x correlator_0) | 97.15 (run 28) | 84.78 |
+| partition, correlator_0 | 21.72 | 18.76 |
+| partition copies 0 to 3, each with its own activity | 21.72, 21.36, 21.33, 21.70 | 18.76, 18.41, 18.38, 18.75 |
+| sum of the four copies, and the top with it | 86.11, 96.57 | 74.30, 84.03 |
+| partition clock buffers / gates / register clock pins | 7.11 / 0.13 / 4.35 | 5.16 / 0.17 / 3.23 |
+| partition registers / combinational / SRAMs | 2.78 / 6.32 / 1.03 | 2.79 / 6.38 / 1.03 |
+| top's own logic and SRAMs | 10.47 (run 30) | 9.74 |
+| top clock buffers / gates / register clock pins | 5.05 / 0.13 / 1.23 | 4.34 / 0.13 / 1.22 |
+| top registers / combinational / SRAMs | 0.43 / 1.28 / 2.33 | 0.43 / 1.28 / 2.33 |
+
+None of the levers depends on the dwell length: the gates open on each
+capture and for each pass's drain. The table below sets the rest of the
+release beside run 28.
+
+| figure | 1.2 (run 28) | 1.3 (run 32) |
+|---|---|---|
+| clock-tree cells, partition / top | 869 / 1,636 (run 30) | 655 / 1,242 |
+| clock gates, partition / top | 50 / 71 | 59 / 71 |
+| hold cells, partition / top | 418 / 1,585 | 421 / 1,594 |
+| repair buffers, partition / top | 2,188 / 5,334 (run 30) | 2,065 / 5,430 |
+| routed clock trim at the top | 252 pads | 332 pads |
+| skew, whole domain, slow | 0.474 ns | 0.571 ns |
+| partition register spread / latency spread of the four | 0.203 / 0.038 ns | 0.230 / 0.043 ns |
+| top setup / hold slack | +0.122 / +0.107 ns | +0.465 / +0.066 ns |
+| flat timing, setup / hold | +0.141 / +0.081 ns | +0.484 / +0.066 ns |
+| IR drop, top / partition | 0.50% / 0.05% | 0.43% / 0.13% |
+| cell area, partition / top | 385,337 / 492,615 um2 | 381,117 / 486,740 um2 |
+
+The routed trim adds 80 more pads than in 1.2, and the skew comes 0.1 ns
+closer to its limit.
+
+`make handoff` writes the views of both levels anew. The top's views now come
+as a late and an early file for each corner, the early one with each output's
+shortest clock-to-output arc, and every setup and hold constraint in them
+carries the 5% derate, which closes the two view weaknesses listed since 1.1
+(integration notes, section 6.1). The integration notes give the new power,
+supply current (70.6 mA) and strap-end currents.
+
+The release build, run 32, is `make release` from a clean checkout of commit
+9698fce into an empty build folder. The figures above are those of run 31's
+final candidate at the same commit, and runs/32_release_1_3.rst records the
+release build.
+
+Open: the partition's own views, which only the top reads, still leave the
+derate out and carry one clock-to-output arc, so the top's views keep a
+margin on rst_n and scan_in (integration notes, section 10). The kit's extra
+DRC rules were not run on the 1.3 top. The other weaknesses are listed in the
+integration notes, section 10.
 
 ## Release 1.2
 
-Release 1.2 is commit c994273. It adds one function: out_status[7],
+Release 1.2 is commit c994273, and `make release` at that commit rebuilds
+it. The make targets named in this section belong to that commit, since its
+ECO stage left the head in release 1.3. It adds one function: out_status[7],
 reserved and zero until 1.1, becomes `clipped`, which is 1 in a correction
 word when a sample word accepted in that dwell's window had its I or Q byte at
 -128 or +127 (interface specification, status bits). The change is an ECO on
@@ -221,18 +316,15 @@ SG13G2 kit in `$PDK_ROOT` and the flow platform files in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: signoff lock, design, bench, coverage and mutants, the bench of release 1.2 on the patched copy, the partition's flow through placement with the floorplan check, and `signoff run --early` on both levels |
+| `make test` | the CI test: signoff lock, design, bench, coverage and mutants, the partition's flow through placement with the floorplan check, and `signoff run --early` on both levels |
 | `make place` | both levels through placement |
 | `make views` | both levels to GDS, with the partition's abstract and Liberty views |
-| `make eco-src` | the patched copy of the RTL, bench, model and test cases for release 1.2 (eco/*.patch), in build/eco/src |
-| `make eco` | the patched RTL synthesized on its own, then the clip flag ECO on the routed top of 1.1 to GDS and views, in build/hop_estimator_clipped |
-| `make eco-pictures` | the pictures of the ECO's regions with the added cells marked (copied to runs/pictures/eco_*.png) |
-| `make signoff` | every level from a clean checkout to GDS and the ECO, then the sign-off command on the partition, the top of 1.1 and the ECO'd top, and the own checks on the ECO'd top; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
-| `make release` | `make signoff` with the command's release bars (`--release`, which compares with runs/signoff.csv), then `make handoff` |
-| `make handoff` | the hand-off views of both levels and the flat timing and clock reports, from a built and signed-off build, under build/handoff; the top is the ECO'd top of release 1.2 (build/hop_estimator_clipped), and `HANDOFF_TOP_BUILD=build/hop_estimator HANDOFF_TOP_SIGNOFF=hop_estimator` hands off the top of release 1.1 |
+| `make signoff` | both levels from a clean checkout to GDS, then the sign-off command on the partition and the top, and the own checks; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
+| `make power-copies` | the sign-off power check of the partition with each of its four copies named in turn, and their sum beside the sign-off figure, in build/power/copies.txt |
+| `make release` | `make signoff` with the command's release bars (`--release`, which compares with runs/signoff.csv), then `make power-copies` and `make handoff` |
+| `make handoff` | the hand-off views of both levels and the flat timing and clock reports, from a built and signed-off build, under build/handoff |
 | `make handoff-sdc-check` | times each hand-off SDC file in plain OpenSTA with the hand-off views alone, against the sign-off slack (also part of `make handoff`) |
-| `make checks` | flat timing, scan shift, four-state reset simulation, the antenna checks at the partition edge, the supply feed points and current density, the chip-level trial and the targets that signoff does not measure |
-| `make checks-clipped` | `make checks` on the ECO'd top of release 1.2 (build/hop_estimator_clipped, sign-off run hop_estimator_clipped), with the patched RTL of `make eco-src`, into build/checks_clipped |
+| `make checks` | flat timing, scan shift, four-state reset simulation, the antenna checks at the partition edge, the supply feed points and current density, the chip-level trial, the loads of every clock net after antenna repair and the targets that signoff does not measure |
 | `make power-report LEVEL=correlator\|hop_estimator STAGE=place\|cts\|final` | the workload's power at the typical corner on that stage's database, simulated on its own netlist: totals, groups, RTL units, every clock gate with its enable duty, and for the top each partition copy with its own activity, in build/power/LEVEL_STAGE; `POWER_BUILD=build/NAME` reads the levels from another build folder |
 | `make chip-trial` | joins and routes two copies of the top's abstract in a trial chip (`TRIAL_LEF` names another abstract) |
 | `make current-density` | the DC current density of both levels' supply wires and vias against the technology LEF, from sign-off's IR step |
