@@ -47,8 +47,8 @@ partition then passed the whole sign-off command, with its record written.
    power, workload             21.717 mW  18.765 mW    18.761 mW
    register spread             0.203 ns   0.342 ns     0.230 ns
    latency budget              1.306 ns   1.410 ns     1.425 ns
-   setup slack                 +0.553 ns  +0.395 ns    +0.573 ns
-   hold slack, fast            +0.030 ns  +0.090 ns    +0.075 ns
+   setup slack (flow)          +0.551 ns  +0.395 ns    +0.573 ns
+   hold slack, fast (flow)     +0.081 ns  +0.090 ns    +0.075 ns
    hold cells                  418        436          421
    clock nets with a diode     0          0            0
    ==========================  =========  ===========  ===========

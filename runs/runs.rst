@@ -60,4 +60,5 @@ that of the detailed router. A dash marks a figure that the stage does not give.
    30   hop_estimator  tree       -1.638    -5.219    +0.064     -         -    group targets at CTS, 552 pads
    31   correlator     sign-off   +0.574    -         +0.032     0         0    SIGNOFF PASS, 18.761 mW
    31   hop_estimator  sign-off   +0.465    -         +0.066     0         0    SIGNOFF PASS, 84.78 mW
+   32   both           sign-off   +0.465    -         +0.032     0         0    release 1.3, --release PASS
    ===  =============  =========  ========  ========  =========  ========  ===  ===================================

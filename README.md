@@ -154,10 +154,13 @@ carries the 5% derate, which closes the two view weaknesses listed since 1.1
 (integration notes, section 6.1). The integration notes give the new power,
 supply current (70.6 mA) and strap-end currents.
 
-The release build, run 32, is `make release` from a clean checkout of commit
-9698fce into an empty build folder. The figures above are those of run 31's
-final candidate at the same commit, and runs/32_release_1_3.rst records the
-release build.
+The release build, run 32, was `make release` from a clean checkout of commit
+9698fce into an empty build folder. It built both levels to GDS in 38 minutes,
+gave SIGNOFF PASS in release mode on the partition and the top, with the power
+goal and every record met, passed every own check, signed off the partition's
+power with each copy named and wrote the hand-off. The whole run took 58
+minutes, and its databases are equal to those of run 31's final candidate
+(runs/32_release_1_3.rst).
 
 Open: the partition's own views, which only the top reads, still leave the
 derate out and carry one clock-to-output arc, so the top's views keep a
@@ -337,3 +340,4 @@ SG13G2 kit in `$PDK_ROOT` and the flow platform files in `$FLOW_HOME`.
 - doc/design_review.rst: review findings and the tests that cover them
 - doc/integration.rst: notes for chip integration
 - runs/runs.rst: the table of flow runs, with a record of each
+- runs/power/: the power reports of run 30 (make power-report), baseline and levers by stage
