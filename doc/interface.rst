@@ -42,9 +42,13 @@ design does not require the sender to hold a word once it has raised valid.
 --------------
 
 in_ready is low while the top is in reset and for eight cycles after its reset
-is released, while neither sample bank is free, and while the reply register is
-full. Sample words are framed as the specification describes (hop framing). A
-word of the reserved type 11 is accepted and ignored.
+is released, while neither sample bank is free, while the reply register is
+full, and from the acceptance of a configuration read until one cycle after its
+reply is loaded into the output register. It is high otherwise. A sample bank is
+busy from the completion of a good hop in it until it becomes free, and a bank
+that is receiving a hop or held a dropped one is free. Sample words are framed
+as the specification describes (hop framing). A word of the reserved type 11 is
+accepted and ignored.
 
 A sample bank becomes free in the cycle after the last accumulator write of the
 hop that it held. In a sustained workload with the input backlogged, in_ready
@@ -89,6 +93,8 @@ below with their outcome.
                                                         after every earlier write
    correction word and reply ready together             the correction word goes first
    new correction word while one waits unpresented      the new word replaces it, with overrun set
+   new correction word in the cycle in which the        the waiting word is presented, and the new one
+   waiting one is loaded into the output register       waits without overrun
    configuration read while the reply register is full  not accepted (in_ready low)
    reset during traffic                                 the hop in flight, the dwell in progress, the
                                                         search and any waiting word are abandoned
@@ -133,8 +139,8 @@ address not listed return zero.
    0x12        THRESHOLD         15:0    0                   detection threshold, compared with P / 2^16
    0x13        DELAY_GAINS       7:0     0x41                [3:0] DELAY_KP, [7:4] DELAY_KI (shift counts)
    0x14        FREQUENCY_GAINS   7:0     0x41                [3:0] FREQUENCY_KP, [7:4] FREQUENCY_KI
-   0x1F        COMMIT            0       0                   write: mark the shadow values complete;
-                                                             read: 1 while a commit is pending
+   0x1F        COMMIT            0       0                   write (any value): mark the shadow values
+                                                             complete; read: 1 while a commit is pending
    ==========  ================  ======  ==================  ===================================================
 
 Bits above those listed are ignored on write and read as zero, except that

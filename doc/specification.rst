@@ -295,8 +295,8 @@ previous dwell's last hop and the completion of this dwell's last hop.
 ----------------
 
 A pass takes W broadcast cycles and two turnaround cycles. Each hop adds 16
-cycles of bank switching ahead of its first pass. The first hop of a dwell whose
-set changed adds 17 cycles of partition writes (16 bin centres and the power
+cycles of bank switching ahead of its first pass. The first hop of a dwell that
+takes a commit adds 17 cycles of partition writes (16 bin centres and the power
 shift).
 
 .. table:: Hop time by lane count
@@ -442,8 +442,9 @@ corner. The common trunk is about 0.8 ns of 3.4 ns, so 5% OCV costs about
 ---------
 
 rst_n is asserted asynchronously and released through a two-stage synchronizer
-at the top and in each partition. The raw rst_n reaches every synchronizer
-within one period. In test_mode each synchronizer passes rst_n straight through.
+at the top and in each partition. rst_n must stay low across at least one rising
+edge of clk. The raw rst_n reaches every synchronizer within one period. In
+test_mode each synchronizer passes rst_n straight through.
 
 A reset clears every register, both bank selects, the dwell count and the loop
 states, abandons any hop in flight, and sets the configuration registers and
