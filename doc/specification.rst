@@ -765,15 +765,15 @@ The flag's path is given below by stage, with its hop_error counterpart.
 
 .. table:: Clip flag stages
 
-   ================  ===================  ===========================================  ==========================================
-   stage             unit, region         register                                     counterpart
-   ================  ===================  ===========================================  ==========================================
-   detect and hold   input_link, west     clipped                                      hop_error
-   per bank          sample_buffer, west  info_clipped[1:0]                            info_hop_error[1:0]
-   per pass          pass_sequencer, west current_clipped, result_clipped              current_hop_error, result_hop_error
-   corridor          top nets             (repeaters only)                             result_hop_error's repeaters
-   output            output_link, east    correction_clipped, out_status[7]            correction_flags[2], out_status[3]
-   ================  ===================  ===========================================  ==========================================
+   ================  ====================  ===========================================  ==========================================
+   stage             unit, region          register                                     counterpart
+   ================  ====================  ===========================================  ==========================================
+   detect and hold   input_link, west      clipped                                      hop_error
+   per bank          sample_buffer, west   info_clipped[1:0]                            info_hop_error[1:0]
+   per pass          pass_sequencer, west  current_clipped, result_clipped              current_hop_error, result_hop_error
+   corridor          top nets              (repeaters only)                             result_hop_error's repeaters
+   output            output_link, east     correction_clipped, out_status[7]            correction_flags[2], out_status[3]
+   ================  ====================  ===========================================  ==========================================
 
 11.2 Netlist change
 -------------------
@@ -926,15 +926,14 @@ release builds of 1.2 and 1.3, in mW.
 
 .. table:: Workload power by level
 
-   ==========================================  ===========  ===========
-   figure                                      1.2 (run 28) 1.3 (run 32)
-   ==========================================  ===========  ===========
-   partition, correlator_0                     21.717       18.761
-   partition copies, each with its own         86.108       74.295
-   activity, together
-   top's own logic and SRAMs                   10.28        9.74
-   top, as signed off (4 x correlator_0)       97.15        84.78
-   ==========================================  ===========  ===========
+   =======================================================  ============  ============
+   figure                                                   1.2 (run 28)  1.3 (run 32)
+   =======================================================  ============  ============
+   partition, correlator_0                                  21.717        18.761
+   partition copies, each with its own activity, together   86.108        74.295
+   top's own logic and SRAMs                                10.28         9.74
+   top, as signed off (4 x correlator_0)                    97.15         84.78
+   =======================================================  ============  ============
 
 The copies of release 1.2 were measured in run 30, on the same partition.
 None of the 1.3 changes depends on the dwell length. The gates open on each
