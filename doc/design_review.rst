@@ -114,8 +114,8 @@ unchanged.
                    partition model reads up to 0.305 ns more setup       table over the input transition. The causes and      model_vs_flat.rpt in make handoff, with
                    slack than flat timing. The top's own view was never  the margin by path class are given in the            the margins in the integration notes
                    compared with its netlist.                            integration notes.
-   H7    low       The kit's extra DRC rules were never run to the end   One run of the extra rules on the 1.1 top GDS with   run 25
-                   on the top's GDS.                                     doubled time-outs, recorded in the run table.
+   H7    low       The kit's extra DRC rules were never run to the end   Runs of the extra rules on the 1.1 and 1.3 top GDS   runs 25 and 33
+                   on the top's GDS.                                     with doubled time-outs, recorded in the run table.
    ====  ========  ====================================================  ===================================================  ==========================================
 
 4. Findings on the release 1.2 ECO

@@ -422,13 +422,24 @@ that the chip's own checks can cover them.
 - The typical corner is used only for power and the typical Liberty view. The
   block is signed off at the slow and fast corners.
 - The top's DRC in sign-off runs without the kit's extra rules, which a
-  release leaves out above 10,000 cells. They were run once on the 1.1 top's
-  GDS with doubled time-outs (run 25): every deck finished, the longest after
-  172 minutes, and none found an item. The partition's DRC runs with them.
+  release leaves out above 10,000 cells. They were run on the 1.1 top's GDS
+  (run 25) and on the 1.3 top's (run 33), with doubled time-outs: every deck
+  finished, the longest after 116 minutes on 1.3, and none found an item. The
+  partition's DRC runs with them.
 - The DRC of both levels takes the kit's SRAMs as black boxes. Read whole
   (run 25), the SRAMs' own Metal1 pin shapes lie off the 5 nm grid (rule
   metal1_pin_Offgrid, 4,096 markers in the eight partition SRAMs), so a chip
   DRC that reads the kit's SRAMs whole will show them.
+- Neither level draws metal or Activ fill, and neither level's sign-off
+  configuration runs the kit's density rules (its DRC notes "density was not
+  checked"). Run 33 ran them once on each level: over the top's whole area
+  Activ is at 28.99%, Metal1 to Metal5 at 24.13%, 11.80%, 13.40%, 12.96% and
+  5.85%, and TopMetal1 and TopMetal2 at 13.27% and 13.36%, against global
+  minimums of 35% (25% on the top metals), and Metal1 to Metal5 are under
+  the 25% coverage of an 800 x 800 um window in 9 to 27 windows each. The
+  partition's figures are in the run's record, and no layer of either level
+  is over its maximum. The chip's fill must bring every
+  layer over the block's area up to its minimum. This is open.
 - The ECO of release 1.2 placed five of its seven flops 129 to 265 um from
   their counterparts, in the nearest gaps wide enough, and the two
   info_clipped flops take their clock from a leaf 301 to 304 um away. Sign-off

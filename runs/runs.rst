@@ -61,4 +61,7 @@ that of the detailed router. A dash marks a figure that the stage does not give.
    31   correlator     sign-off   +0.574    -         +0.032     0         0    SIGNOFF PASS, 18.761 mW
    31   hop_estimator  sign-off   +0.465    -         +0.066     0         0    SIGNOFF PASS, 84.78 mW
    32   both           sign-off   +0.465    -         +0.032     0         0    release 1.3, --release PASS
+   33   both           sign-off   +0.465    -         +0.032     0         0    1.3 rebuilt on a new machine, PASS
+   33   hop_estimator  drc        -         -         -          -         -    extra rules on 1.3: 0 items, 120 min
+   33   both           drc        -         -         -          -         -    density rules: 8 minimums missed, no fill
    ===  =============  =========  ========  ========  =========  ========  ===  ===================================

@@ -56,7 +56,8 @@ it. Runs are recorded in runs/. Run 32 is the release build of 1.3.
 | supply current density | within the kit's DC limits | at most 26% of a limit (Metal1 in a cell pin), TopMetal2 4% | make checks, run 32 |
 | chip-level trial | supply joined, routed, no open | two copies joined and routed, 0 violations, 0 opens | make checks, run 32 |
 | top DRC | clean | clean, partitions and SRAMs as black boxes, no extra rules | run 32 |
-| top DRC, the kit's extra rules | clean | no item in the six extra-rule decks (175 minutes) on the 1.1 top; not run on 1.3 | run 25 |
+| top DRC, the kit's extra rules | clean | clean on the 1.3 top: no item in the six extra-rule decks (120 minutes), partitions and SRAMs as black boxes | run 33 |
+| DRC density rules, both levels | not in sign-off's configuration (no fill drawn) | not met without fill: on the top Activ 29.0%, Metal1 to Metal5 5.9% to 24.1%, TopMetal1 and 2 13.3% and 13.4%, against minimums of 35% and 25%; Metal1 to Metal5 under 25% in 9 to 27 windows of 800 x 800 um | run 33 |
 | top LVS | clean | clean, partitions as black boxes | run 32 |
 | flat timing, both levels | met, with port budgets | setup +0.484 ns, hold +0.066 ns, every port budget met | make checks, run 32 |
 | clock insertion | at most 5.1 ns | 3.712 ns | make checks, run 32 |
@@ -164,9 +165,17 @@ minutes, and its databases are equal to those of run 31's final candidate
 
 Open: the partition's own views, which only the top reads, still leave the
 derate out and carry one clock-to-output arc, so the top's views keep a
-margin on rst_n and scan_in (integration notes, section 10). The kit's extra
-DRC rules were not run on the 1.3 top. The other weaknesses are listed in the
-integration notes, section 10.
+margin on rst_n and scan_in (integration notes, section 10). The other
+weaknesses are listed in the integration notes, section 10.
+
+Run 33 rebuilt 1.3 on a new machine from an empty build folder: both levels
+signed off again with run 32's figures, and every own check passed. It then
+ran the kit's extra DRC rules on the rebuilt top's GDS, with the partitions
+and SRAMs as black boxes, and every deck finished without an item
+(runs/33_rebuild_extra_rules.rst). The same run measured the kit's density
+rules, which neither level's sign-off configuration runs: neither level draws
+fill, and every layer but GatPoly lies under its global minimum, so the block
+does not meet them alone (integration notes, section 10).
 
 ## Release 1.2
 
